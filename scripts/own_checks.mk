@@ -2,12 +2,15 @@
 
 OWN_DB ?= $(BUILD)/final.odb
 
-.PHONY: own-checks scan-shift four-state current-density
+.PHONY: own-checks scan-shift gl-mbist four-state current-density
 
-own-checks: scan-shift four-state current-density
+own-checks: scan-shift gl-mbist four-state current-density
 
 scan-shift:
 	scripts/scan_shift/run.sh $(OWN_DB)
+
+gl-mbist:
+	scripts/gl_mbist/run.sh $(OWN_DB)
 
 four-state:
 	scripts/four_state/run.sh $(BUILD)/synth.v
