@@ -2156,6 +2156,15 @@ module santolina_corr_tb;
       fail("no state fault landed in a dump rotation (DR-4 not exercised)");
     if (early == 0)
       fail("no state fault landed just before an integration end");
+
+    // a double error in the next checkpoint, read by the host after the channel's restores
+    checkpoints_before = dumps_seen[3];
+    arm_checkpoint_fault(3, 7, 44, 1'b1);
+    while (dumps_seen[3] == checkpoints_before) begin
+      wait_irq(200.0);
+      service_dumps(1'b0);
+    end
+    check_host_read_of_fault(3);
   endtask
 
   int release_edge;
@@ -2326,6 +2335,25 @@ module santolina_corr_tb;
     load_code(1);
     configure_segment(1);
     service_until(1, 200.0);
+
+    // the registers of every channel, all their bits set but the enable and arm bits, clear under rst_n
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      spi_words[0] = 64'h0FFF_FFFF;
+      spi_words[1] = 64'h0FFF_FFFF;
+      spi_words[2] = 64'h7_FFFF_FFFF;
+      spi_words[3] = 64'h0;
+      spi_words[4] = 64'hFF_FFFC;
+      spi_write(channel_address(channel, 0), 5);
+    end
+    assert_core_reset();
+    #100.0;
+    rst_n = 1'b1;
+    release_edge = fe_edge;
+    spi_abort = 1'b0;
+    clear_checker();
+    check_reset_values("after rst_n with every channel written");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_channel_reset(channel, "after rst_n with every channel written");
   endtask
 
   initial begin
@@ -2367,7 +2395,7 @@ module santolina_corr_tb;
         run_rotation();
       end
       "resets": begin
-        watchdog_us = 2000.0;
+        watchdog_us = 2600.0;
         run_resets();
       end
       default: fail($sformatf("unknown test %s", test_name));
