@@ -179,15 +179,19 @@ foreach side {west south east north} {
 set width 784.48
 set height 118.78
 set band [expr {$core_side / 3.0}]
+set seam [expr {[setting SEAM_GAP_UM] / 2.0}]
+if {[setting SEAM_GAP_UM] < 1.0} {
+  miss "flow setting SEAM_GAP_UM is [setting SEAM_GAP_UM], under the 1 um that back-to-back SRAMs need"
+}
 set expected [list \
   0 u_state      $core_x0 $core_y0 MX \
-  0 u_code_data  $core_x0 [expr {$core_y0 + $band - $height}] R0 \
-  0 u_code_pilot [expr {$core_x1 - $width}] [expr {$core_y0 + $band - $height}] R0 \
-  1 u_state      $core_x0 [expr {$core_y0 + $band}] MX \
-  1 u_code_data  $core_x0 [expr {$core_y0 + 2 * $band - $height}] R0 \
-  1 u_code_pilot [expr {$core_x1 - $width}] [expr {$core_y0 + 2 * $band - $height}] R0 \
-  2 u_code_data  $core_x0 [expr {$core_y0 + 2 * $band}] MX \
-  2 u_code_pilot [expr {$core_x1 - $width}] [expr {$core_y0 + 2 * $band}] MX \
+  0 u_code_data  $core_x0 [expr {$core_y0 + $band - $height - $seam}] R0 \
+  0 u_code_pilot [expr {$core_x1 - $width}] [expr {$core_y0 + $band - $height - $seam}] R0 \
+  1 u_state      $core_x0 [expr {$core_y0 + $band + $seam}] MX \
+  1 u_code_data  $core_x0 [expr {$core_y0 + 2 * $band - $height - $seam}] R0 \
+  1 u_code_pilot [expr {$core_x1 - $width}] [expr {$core_y0 + 2 * $band - $height - $seam}] R0 \
+  2 u_code_data  $core_x0 [expr {$core_y0 + 2 * $band + $seam}] MX \
+  2 u_code_pilot [expr {$core_x1 - $width}] [expr {$core_y0 + 2 * $band + $seam}] MX \
   2 u_state      $core_x0 [expr {$core_y1 - $height}] R0]
 set macros {}
 foreach {engine memory x y orientation} $expected {

@@ -175,23 +175,39 @@ proc place_sram {block engine memory x y orientation} {
 set west $core_x
 set east [expr {$core_x1 - $sram_width}]
 
+# SRAMs that sit back to back keep a seam between them, because their edge wells and
+# Metal2 shapes would otherwise break the kit's NW.b1 and M2.b spacing
+set seam [expr {$::env(SEAM_GAP_UM) / 2.0}]
+
 set y0 $core_y
-set y1 [expr {$core_y + $band - $sram_height}]
+set y1 [expr {$core_y + $band - $sram_height - $seam}]
 place_sram $block 0 u_state $west $y0 MX
 place_sram $block 0 u_code_data $west $y1 R0
 place_sram $block 0 u_code_pilot $east $y1 R0
 
-set y0 [expr {$core_y + $band}]
-set y1 [expr {$core_y + 2 * $band - $sram_height}]
+set y0 [expr {$core_y + $band + $seam}]
+set y1 [expr {$core_y + 2 * $band - $sram_height - $seam}]
 place_sram $block 1 u_state $west $y0 MX
 place_sram $block 1 u_code_data $west $y1 R0
 place_sram $block 1 u_code_pilot $east $y1 R0
 
-set y0 [expr {$core_y + 2 * $band}]
+set y0 [expr {$core_y + 2 * $band + $seam}]
 set y1 [expr {$core_y1 - $sram_height}]
 place_sram $block 2 u_code_data $west $y0 MX
 place_sram $block 2 u_code_pilot $east $y0 MX
 place_sram $block 2 u_state $west $y1 R0
+
+# no signal routing in the seams below Metal5, which crosses the SRAMs anyway
+foreach {x0 x1 y} [list \
+    $west [expr {$west + $sram_width}] [expr {$core_y + $band}] \
+    $west [expr {$west + $sram_width}] [expr {$core_y + 2 * $band}] \
+    $east [expr {$east + $sram_width}] [expr {$core_y + 2 * $band}]] {
+  foreach layer {Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {round($x0 * $dbu)}] [expr {round(($y - $seam) * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round(($y + $seam) * $dbu)}]
+  }
+}
 
 # keep-out for the dose monitor
 set keepout $::env(KEEPOUT_UM)
