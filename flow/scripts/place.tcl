@@ -29,7 +29,18 @@ set_max_transition 1.0 [current_design]
 # which the gain pass leaves out
 # test_mode is constant in func, so its net is repaired with the case analysis lifted
 unset_case_analysis [get_ports test_mode]
+# Gain buffering groups loads by required time, not by place, so on the reset and
+# scan-enable nets its leaf nets spanned the die. Nets of more than 300 loads are left
+# to repair_design, which buffers along the placed Steiner tree.
+set wide_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 300} {
+    lappend wide_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $wide_nets
 repair_design -buffer_gain 4.0
+unset_dont_touch $wide_nets
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports test_mode]
