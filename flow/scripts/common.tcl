@@ -109,3 +109,36 @@ proc report_stage {stage} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   return [format "setup %.3f ns, TNS %.1f ns, hold %.3f ns" $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
 }
+
+# repair_timing can string rebuffer cells one after another on a side path and then
+# fail on it, so such chains are taken out before a second pass without buffering
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set chained 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set chained 1
+      }
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] ne "NULL"} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set chained 1
+        }
+      }
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "rebuffer chains: [llength $names] cells removed"
+  return [llength $names]
+}

@@ -143,6 +143,10 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS)
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffering
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement
 estimate_parasitics -placement
