@@ -13,6 +13,11 @@ read_slang --top $top --keep-hierarchy -D SYNTHESIS --ignore-assertions {*}$::en
 setattr -unset init
 hierarchy -check -top $top
 
+# carry tied-off ports into the select synchronizer before mapping. Left on a
+# constant reset, its set flops map to reset flops between inverters, which the
+# comparison with the RTL cannot pair once the reset never acts.
+opt_hier $top host_spi* synchronizer*
+
 # generic synthesis
 synth -top $top -run :fine
 opt -purge
