@@ -8,8 +8,10 @@ build = "build/santolina_corr"
 # an earlier database for partial runs, such as "grt"
 stage = "final"
 
+# the kit's behavioural SRAM with a stuck cell that the bench can arm
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_model.sv"]
 
 [[corner]]
 name = "slow_1p08V_125C"

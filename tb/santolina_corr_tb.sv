@@ -1178,6 +1178,30 @@ module santolina_corr_tb;
                      last_edge - first_edge));
   endtask
 
+  // a stuck cell in one SRAM (memory 0 code data, 1 code pilot, 2 state) fails that SRAM alone
+  task automatic check_stuck_cell(input int engine, input int memory, input int word, input int bit_index,
+                                  input bit value);
+    string memory_names [3] = '{"u_code_data", "u_code_pilot", "u_state"};
+    string what;
+    logic [63:0] status;
+    logic [63:0] data_out;
+    logic [3:0] captured;
+    what = $sformatf("engine %0d memory %0d word %0d bit %0d stuck at %0d", engine, memory, word, bit_index, value);
+    sram_fault::instance_path = $sformatf("g_engine[%0d].u_engine.%s.u_macro", engine, memory_names[memory]);
+    sram_fault::word = word;
+    sram_fault::bit_index = bit_index;
+    sram_fault::value = value;
+    sram_fault::armed = 1'b1;
+    tap_instruction(IR_IDCODE, captured);
+    tap_instruction(IR_MBIST, captured);
+    wait_mbist_done(100.0, status);
+    expect_equal($sformatf("MBIST_STATUS with %s", what), status, 64'h5 | (64'h1 << (3 + 3 * engine + memory)));
+    tap_shift(1'b0, 11, 64'h0, data_out);
+    expect_equal($sformatf("MBIST data register with %s", what), data_out[10:0],
+                 64'h1 | (64'h1 << (2 + 3 * engine + memory)));
+    sram_fault::armed = 1'b0;
+  endtask
+
   // FIFO overflow while MBIST idles the engines, dropped count and W1C
   task automatic run_fifo();
     logic [63:0] value;
@@ -1244,6 +1268,17 @@ module santolina_corr_tb;
     check_sample_flow("after MBIST", 20.0);
     reg_read(FIFO_STATUS_ADDRESS, value);
     expect_equal("FIFO_STATUS after MBIST", value, 64'h0);
+
+    // stuck cells, one run each, then a clean run clears the fail bits
+    check_stuck_cell(1, 0, 90, 37, 1'b0);
+    check_stuck_cell(0, 2, 255, 0, 1'b1);
+    check_stuck_cell(2, 1, 0, 63, 1'b0);
+    tap_instruction(IR_IDCODE, captured);
+    tap_instruction(IR_MBIST, captured);
+    wait_mbist_done(100.0, value);
+    expect_equal("MBIST_STATUS of a clean run after the stuck cells", value, 64'h5);
+    tap_shift(1'b0, 11, 64'h0, data_out);
+    expect_equal("MBIST data register of a clean run after the stuck cells", data_out[10:0], 64'h1);
   endtask
 
   // drain ready slots without checking them
