@@ -31,7 +31,16 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+# A few overflows are left to the detailed router, and the status line counts them.
+file delete $build/reports/congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
+set overflow_regions 0
+if {[file exists $build/reports/congestion.rpt]} {
+  set handle [open $build/reports/congestion.rpt]
+  set overflow_regions [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+status "global route: $overflow_regions congested regions left"
 save_image -width 900 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
@@ -41,10 +50,17 @@ estimate_parasitics -global_routing
 status "global route: [report_stage grt_before_repair]"
 
 # repairs against global-route parasitics
+# The slew limit is tighter than the placement's, because nets left at 0.9 ns there
+# cost over a nanosecond on the clock gates' enable paths after the tree.
 global_route -start_incremental
+set_max_transition 0.75 [current_design]
 repair_design
 if {$::env(GRT_REPAIR_SETUP)} {
   repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS)
+  if {[remove_rebuffer_chains]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -skip_buffering
+  }
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement
