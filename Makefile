@@ -21,7 +21,7 @@ export OUT_DIR = $(BUILD)
 COMMON  := $(FLOW_DIR)/Makefile.inc $(FLOW_DIR)/scripts/common.tcl
 SDC     := $(wildcard $(FLOW_DIR)/sdc/*.sdc)
 
-.PHONY: all flow synth floorplan scan pdn place report image check-floorplan early clean cts grt route gds views routed-image
+.PHONY: all flow synth floorplan scan pdn place report image check-floorplan early clean cts grt route eco gds views routed-image
 .DELETE_ON_ERROR:
 
 all: flow gds views
@@ -87,9 +87,19 @@ grt: $(BUILD)/grt.odb
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(COMMON) $(FLOW_DIR)/scripts/grt.tcl $(SDC)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -log $(BUILD)/grt.log $(FLOW_DIR)/scripts/grt.tcl
 
-route: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/grt.odb $(COMMON) $(FLOW_DIR)/scripts/route.tcl
+route: $(BUILD)/routed.odb
+$(BUILD)/routed.odb: $(BUILD)/grt.odb $(COMMON) $(FLOW_DIR)/scripts/route.tcl
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/route.log $(FLOW_DIR)/scripts/route.tcl
+
+# The routed database is the final one until the timing ECO below has run through.
+$(BUILD)/final.odb: $(BUILD)/routed.odb
+	cp $(BUILD)/routed.odb $@
+	cp $(BUILD)/routed.def $(BUILD)/final.def
+
+# timing repair on the routed database, rerouting only the nets it touched
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(SDC)
+	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco.log $(FLOW_DIR)/scripts/eco.tcl
 
 # GDS: the routed DEF with the cells' layouts, then the seal ring, the front-end fill
 # and the kit's metal fill, all in the top cell

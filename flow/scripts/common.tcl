@@ -88,10 +88,9 @@ proc load_corners {odb} {
 }
 
 # scan_en is left free in the flow, so that its tree gets buffered and shift paths repaired
-# its delay counts from the registers' mean clock arrival once the tree is built, as in shift
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_input_delay 0.0 {*}[at_mean_arrival clk_core] [get_ports scan_en]
+  set_input_delay 0.0 -clock clk_core [get_ports scan_en]
 }
 
 proc report_stage {stage} {
@@ -141,4 +140,33 @@ proc remove_rebuffer_chains {} {
   }
   puts "rebuffer chains: [llength $names] cells removed"
   return [llength $names]
+}
+
+# detailed route, then antenna repair on the routed wires with the fill taken out,
+# so the diodes find room beside the gates
+proc route_detailed {name} {
+  global build
+  set arguments [list -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+  detailed_route -output_drc $build/reports/${name}_drc.rpt {*}$arguments
+  remove_fillers
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas -report_file $build/reports/${name}_antennas_$round.rpt]
+    status "$name: $violations antenna violations before round $round"
+    if {!$violations} {
+      break
+    }
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+    detailed_route -output_drc $build/reports/${name}_drc.rpt {*}$arguments
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+
+  set markers 0
+  if {[file exists $build/reports/${name}_drc.rpt]} {
+    set handle [open $build/reports/${name}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  check_antennas -report_file $build/reports/${name}_antennas.rpt
+  return $markers
 }

@@ -2,20 +2,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 load_stage $build/grt.odb
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route \
-  -output_drc $build/reports/route_drc.rpt \
-  -droute_end_iter $::env(DRT_END_ITERATION) \
-  -drc_report_iter_step 10 \
-  -verbose 1
-
-# the router's own count, which signoff repeats with a fresh checker
-set markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set handle [open $build/reports/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-check_antennas -report_file $build/reports/route_antennas.rpt
+set markers [route_detailed route]
 check_supplies
 
 # the dose monitor's keep-out, which the GDS fill leaves free of metal
@@ -30,6 +17,6 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/routed.odb
+write_def $build/routed.def
 status "detailed route written: $markers router markers"
