@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 set core_period_ns [dict get {func 7.272 bist 7.272 shift 40.0} $mode]
 set async_bound_ns 14.54
 set fifo_bound_ns 7.272
@@ -33,20 +31,22 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.4 [all_outputs]
 
 # front end
-set core [at_mean_arrival clk_core]
+# Every port sits on a pad, so its budget counts from the clock's edge at its own pad, not
+# from the registers' mean arrival.
+set core [list -clock clk_core]
 if {$mode eq "shift"} {
   set_input_delay {*}$core -min 0.0 [get_ports {fe_data[*] scan_en}]
   set_input_delay {*}$core -max 16.0 [get_ports {fe_data[*] scan_en}]
   set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
   set_output_delay {*}$core -max 18.0 [get_ports {scan_out[*]}]
 } else {
-  set front_end [at_mean_arrival fe_clk]
+  set front_end [list -clock fe_clk]
   set_input_delay {*}$front_end -min 1.0 [get_ports {fe_data[*]}]
   set_input_delay {*}$front_end -max 11.6 [get_ports {fe_data[*]}]
 }
 
 # jtag
-set tap [at_mean_arrival tck]
+set tap [list -clock tck]
 set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$tap -max 20.0 [get_ports {jtag_tms jtag_tdi}]
 set_output_delay {*}$tap -min 0.0 [get_ports jtag_tdo]
