@@ -524,8 +524,33 @@ Floorplan
 The core is square. It is sized so that the standard cells of the first synthesis plus the
 nine SRAMs fill 52% of it. With ``A`` the cell area in mm2 and 0.839 mm2 of SRAM, the core
 side is ``sqrt((A + 0.839) / 0.52)`` mm. The die adds 350 um a side for the core ring, the
-pad ring with its bond pads, and the seal ring. The first synthesis fixes the figures (see
-the runs table); the scripts compute the outline from the synthesized area.
+pad ring with its bond pads, and the seal ring. The scripts compute the outline from the
+synthesized area.
+
+The synthesis of the frozen RTL gives the outline below. The core side is rounded to a
+multiple of 30.24 um, the least common multiple of the 0.48 um site and the 3.78 um row.
+The die holds twelve pads a side on a whole-micron pitch between 180 um corner cells, which
+start 140 um inside the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis (67,388 logic cells, 796 ties)
+     - 1,222,310 um2
+   * - nine SRAMs
+     - 838,625 um2
+   * - core area at 52%
+     - 3,963,337 um2, a side of 1,990.8 um
+   * - core side
+     - 66 x 30.24 = 1,995.84 um (51.7% utilization)
+   * - pad pitch
+     - ceil((1,995.84 + 2 x 350 - 2 x 320) / 12) = 172 um
+   * - die side
+     - 2 x 320 + 12 x 172 = 2,704 um
+   * - middle channel
+     - 1,995.84 - 2 x 784.48 = 426.9 um
 
 The core is split into three horizontal bands, E0 to E2 from south to north, one a engine.
 In every band the engine's logic lies between its state SRAM and its code SRAM pair, facing
@@ -546,6 +571,11 @@ both pin edges.
    * - E2
      - code pair, MX, back to back with E1's code pair
      - state SRAM, west, flush with the core edge, R0
+
+Two SRAMs that sit back to back keep a 1 um seam between them, half on each side of the
+band edge, because their edge wells would otherwise be closer than the kit's 1.8 um between
+NWells of different nets (NW.b1), and their edge Metal2 shapes closer than M2.b allows.
+Metal2 to Metal4 are blocked in the seam.
 
 The code SRAMs of each pair sit flush with the west and east core edges. The rest of the
 width (core width less 1,569 um) is one middle channel, aligned across the strips, that
