@@ -52,3 +52,21 @@ corner in ``func`` unless the row says otherwise.
      - 0 (global route)
      - 101,285 router markers; 774 NW.b1 and 3,866 M2.b at back-to-back SRAMs in the kit's DRC of the global-route GDS
      - 2.69 mm2 of cells, 68%
+   * - route 2 (routing.rst)
+     - 7a434f3, synthesis from before a9b5624
+     - routed, sealed and filled GDS; full sign-off run
+     - -1.98 (sign-off, slow)
+     - -398.3
+     - -0.074 (fast)
+     - 0 (global route)
+     - 0 router markers; 43 antenna nets; 2,328 NW.b1 in the kit's DRC
+     - 2.64 mm2 with SRAMs after global-route repair, 66%
+   * - route 3 (signoff.rst)
+     - 57ab3a2
+     - routed, sealed and filled GDS; full sign-off run
+     - -2.04 (sign-off, slow)
+     - -426.3
+     - -0.38 (func, slow); -3.12 (shift)
+     - 0 (global route)
+     - 0 router markers, no antenna violation, LVS clean; 2,328 NW.b1 and Metal2 density in the kit's DRC
+     - 2.63 mm2 with SRAMs after global-route repair, 66%

@@ -55,12 +55,10 @@ status "global route: [report_stage grt_before_repair]"
 global_route -start_incremental
 set_max_transition 0.75 [current_design]
 repair_design
+# Removing a buffer inside incremental global routing crashed in GlobalRouter::removeNet,
+# so this repair neither removes buffers nor adds the rebuffer chains that would need it.
 if {$::env(GRT_REPAIR_SETUP)} {
-  repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS)
-  if {[remove_rebuffer_chains]} {
-    estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -skip_buffering
-  }
+  repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -skip_buffering -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement
