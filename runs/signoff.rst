@@ -2,8 +2,10 @@ Sign-off of route 3
 ===================
 
 Route 3 is the first full ``signoff run`` on a routed, sealed and filled GDS. The layout was
-built by ``make`` at commit 57ab3a2 (seven threads, build folder ``build/fixed``, the
-frozen RTL with the synthesis fix of a9b5624), and signed off with::
+built by ``make`` with the stage scripts of dcd24fd (seven threads, build folder
+``build/fixed``, the frozen RTL with the synthesis fix of a9b5624). Its repairs still used
+port budgets counted from the registers' mean clock arrival, which 0a873ee replaced with
+pin timing before sign-off read the constraints. It was signed off with::
 
    signoff run signoff/santolina_corr.toml -D build=build/fixed -j 8 --record
 

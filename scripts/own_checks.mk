@@ -2,9 +2,9 @@
 
 OWN_DB ?= $(BUILD)/final.odb
 
-.PHONY: own-checks scan-shift gl-mbist four-state current-density
+.PHONY: own-checks scan-shift gl-mbist four-state current-density sram-seam
 
-own-checks: scan-shift gl-mbist four-state current-density
+own-checks: scan-shift gl-mbist four-state current-density sram-seam
 
 scan-shift:
 	scripts/scan_shift/run.sh $(OWN_DB)
@@ -18,3 +18,7 @@ four-state:
 current-density:
 	signoff run signoff/santolina_corr.toml --only ir --out build/ownchecks/ir
 	openroad -python -exit scripts/current_density.py $(OWN_DB) build/ownchecks/ir/ir
+
+# the kit's DRC on two SRAMs back to back at the floorplan's seam
+sram-seam:
+	scripts/sram_seam/run.sh
