@@ -47,7 +47,7 @@ The verdict is SIGNOFF FAIL. Every failing item is in signoff/pending with its f
      - fail
      - 30 port terminals on the bond pads' TopMetal2
    * - drc
-     - DRC_RESULT
+     - fail
      - 2,328 NW.b1 at the two SRAM seams; Metal2 global density 32.2% (35% needed) and
        37 local windows under their minimum on Metal2 to Metal5; 615 Pad.fR that sign-off notes
    * - mutants
@@ -120,7 +120,11 @@ DRC
 
 The wells deck finds 2,328 NW.b1 markers in the two seams where SRAMs sit top edge to top
 edge, in 1.66 um strips reaching 73 um into both macros. The 1 um seam did not clear them
-(774 with the macros abutting in route 1). The density deck finds Metal2 at 32.2% over the
+(774 with the macros abutting in route 1). Sign-off reads the kit's SRAM as a black box and
+keeps only these array NWell strips, without the taps that tie them to ``VDDARRAY!``, so
+each strip is a floating net. The kit's deck on two full SRAM layouts back to back
+(``make sram-seam``) finds nothing at the 1 um seam and 260 NW.b markers at 0.6 um, so the
+markers are listed as a sign-off limitation. The density deck finds Metal2 at 32.2% over the
 die against a minimum of 35%, and 37 windows of 800 um under their local minimum on Metal2
 to Metal5 (Metal2 down to 23.4% against 25%). The kit's metal filler, run as it is, leaves
 that much room. The front-end deck and the extra rules find nothing.
