@@ -68,5 +68,5 @@ corner in ``func`` unless the row says otherwise.
      - -426.3
      - -0.38 (func, slow); -3.12 (shift)
      - 0 (global route)
-     - 0 router markers, no antenna violation, LVS clean; 2,328 NW.b1 and Metal2 density in the kit's DRC
+     - 0 router markers, no antenna violation, LVS clean; DRC 780 NW.b1, 13,439 GFil.j, Metal2 density
      - 2.63 mm2 with SRAMs after global-route repair, 66%

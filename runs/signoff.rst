@@ -17,7 +17,12 @@ differed as noted below.
 .. image:: routed.png
    :width: 400
 
-The verdict is SIGNOFF FAIL. Every failing item is in signoff/pending with its figure.
+The run took about 80 minutes, most of it in the DRC's extra rules. Its last line::
+
+   SIGNOFF FAIL santolina_corr (not signed off): 23 passed; failed: routing, drc, slack,
+   clocks, electrical; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Every failing item is in signoff/pending with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +53,9 @@ The verdict is SIGNOFF FAIL. Every failing item is in signoff/pending with its f
      - 30 port terminals on the bond pads' TopMetal2
    * - drc
      - fail
-     - 2,328 NW.b1 at the two SRAM seams; Metal2 global density 32.2% (35% needed) and
-       37 local windows under their minimum on Metal2 to Metal5; 615 Pad.fR that sign-off notes
+     - 3 of 10 items: 780 NW.b1 at the two SRAM seams; 13,439 GFil.j in the front-end fill;
+       Metal2 global density 32.2% (35% needed) and 37 local windows under their minimum on
+       Metal2 to Metal5; 615 Pad.fR that sign-off notes and does not count
    * - mutants
      - open
      - 25 of 30 (26 needed)
@@ -83,8 +89,10 @@ inputs and ``jtag_tms`` against the pin.
 Power and drop
 --------------
 
-The power run passes on the workload and the static drop is within 1.6% on both rails,
-fed at the six VDD and six VSS pads. The project's current-density check on the same IR
+The workload draws 165.4 mW (131 mW internal, 34.6 mW switching, 47.0 mW in the clock
+network, 17.6 mW in the SRAMs), and the static drop is 0.95% (11.5 mV) against 1.6%, fed at
+the six VDD and six VSS pads. The plan's estimate of about 100 mW at peak was low by two
+thirds, so the pads carry more current than the plan's grid sizing assumed. The project's current-density check on the same IR
 analysis fails (``make current-density``, 1.25 times peak, 70% of the LEF's DC limit)::
 
    Metal1       110.9%    1.1087 mA/um, 0.26 um wide, VDD Metal1 (383.055, 1357.02)  over
@@ -118,7 +126,7 @@ Own checks on the final netlist
 DRC
 ---
 
-The wells deck finds 2,328 NW.b1 markers in the two seams where SRAMs sit top edge to top
+Sign-off counts 780 NW.b1 markers; its wells deck's own report holds 2,328, in the two seams where SRAMs sit top edge to top
 edge, in 1.66 um strips reaching 73 um into both macros. The 1 um seam did not clear them
 (774 with the macros abutting in route 1). Sign-off reads the kit's SRAM as a black box and
 keeps only these array NWell strips, without the taps that tie them to ``VDDARRAY!``, so
@@ -127,7 +135,9 @@ each strip is a floating net. The kit's deck on two full SRAM layouts back to ba
 markers are listed as a sign-off limitation. The density deck finds Metal2 at 32.2% over the
 die against a minimum of 35%, and 37 windows of 800 um under their local minimum on Metal2
 to Metal5 (Metal2 down to 23.4% against 25%). The kit's metal filler, run as it is, leaves
-that much room. The front-end deck and the extra rules find nothing.
+that much room. The extra rules find 13,439 GFil.j markers: the project's front-end fill draws GatPoly
+tiles that end on their Activ tiles without the 0.18 um end cap. The front-end deck finds
+nothing else.
 
 Not run
 -------

@@ -35,12 +35,12 @@ Figures are from the run named in each row. Nothing is signed off yet.
 | logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,386 | synthesis of the frozen RTL |
 | scan chains | six, balanced | 2,552 to 2,553 flops, shift simulation passes | route 3, `make scan-shift` |
 | utilization | 52% at the floorplan | 51.7% at the floorplan, 66% after global-route repair after routing | route 3 |
-| static IR drop at peak | 1.6% a rail | passes on both rails | route 3, sign-off |
+| static IR drop at peak | 1.6% a rail | 0.95% (11.5 mV) at 165.4 mW | route 3, sign-off |
 | current density at 1.25 x peak | 70% of the LEF's DC limit | fails: 157% on Metal3 to Metal5 in a pad cell, 110.9% on a Metal1 rail | route 3, `make current-density` |
 | March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts | route 3, `make gl-mbist` |
 | line and branch coverage | 90% each | 98.9%, 97.5% | sign-off coverage check |
 | mutants caught | 26 of 30 | 25 of 30 (control 18 of 20) | sign-off mutants check |
-| DRC, LVS | no marker | LVS clean; DRC: 2,328 NW.b1 at the SRAM seams (a black-box artefact of sign-off, clean in `make sram-seam`) and Metal2 density 32.2% against 35% | route 3, sign-off |
+| DRC, LVS | no marker | LVS clean; DRC: 13,439 GFil.j in the front-end fill, Metal2 density 32.2% against 35%, and 780 NW.b1 at the SRAM seams (a black-box artefact of sign-off, clean in `make sram-seam`) | route 3, sign-off |
 
 ## Status
 
@@ -60,8 +60,9 @@ Open, each with its reason in signoff/pending or below:
   constraints have since replaced with pin timing (runs/signoff.rst).
 - Electrical: the SPI and JTAG output pads' slew into the board load, SRAM read-data load,
   and the front-end clock root's fanout.
-- DRC: Metal2 density under its minimum after the kit's filler, and NW.b1 at the SRAM
-  seams, which sign-off's black-box reading of the SRAM causes.
+- DRC: GatPoly end caps in the project's front-end fill, Metal2 density under its minimum
+  after the kit's filler, and NW.b1 at the SRAM seams, which sign-off's black-box reading
+  of the SRAM causes.
 - Routing: the port terminals sit on the bond pads' TopMetal2, above the top routing layer.
 - Current density on a Metal1 rail near the west core edge and inside the pad cells.
 - Mutants: 25 of 30 caught against 26 needed; control logic 18 of 20 passes.
