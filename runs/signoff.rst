@@ -139,9 +139,18 @@ that much room. The extra rules find 13,439 GFil.j markers: the project's front-
 tiles that end on their Activ tiles without the 0.18 um end cap. The front-end deck finds
 nothing else.
 
+Views
+-----
+
+``make views`` wrote the netlist, abstract LEF, SPEF, SDC, a Liberty model for each corner
+(each in a session of its own) and the pinout with the bonding list (48 pads) of route 3.
+The models report the flow's own extraction, setup -1.37 ns and hold -0.39 ns at the slow
+corner, so they are as optimistic as the flow (sign-off: -2.04 ns). Supply pads keep
+instance names from the pad ring (``u_pad_east_iovss`` sits on the south side), which the
+pinout lists by side and order.
+
 Not run
 -------
 
 - The timing ECO, since the misses are too many for it and the flow's parasitics have to
   be calibrated first.
-- Views (``make views``) of route 3.
