@@ -81,3 +81,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# outline at RTL freeze: the frozen netlist's cells and the nine SRAMs at 52% give a
+# 1,995.84 um square core in a 2,704 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 7312000
