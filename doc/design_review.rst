@@ -63,7 +63,9 @@ started with ``+test=errors``).
        ``A_BIST_MEN`` low around every ``A_BIST_EN`` change (early stops too), clears the
        valid bits and sets codes lost.
      - ``test=mbist``: run started while channels track and a dump is pending, run cut short
-       by ``jtag_trst_n``; assertion on the macro pins in ``state_sram`` and ``code_sram``
+       by ``jtag_trst_n``; ``test=resets``: runs cut by ``rst_n`` across the start and 5 us
+       in; assertion on the macro pins in ``state_sram`` and ``code_sram``, held through
+       ``rst_n``
    * - DR-6
      - At 17 MHz SCLK the slave changed MISO after the launching edge plus two
        synchronizer stages and an edge detect, so MISO settled about 27.6 ns into a 29.1 ns

@@ -331,6 +331,85 @@ Loading MBIST (Update-IR) starts a run, and loading any other instruction, Test-
 or ``jtag_trst_n`` cuts it short. Capture-DR under MBIST takes the status, which is also
 readable as MBIST_STATUS. Done and the fail bits stay until the next run or ``rst_n``.
 
+Resets
+------
+
+``rst_n`` resets the core and front-end domains, each through its own synchronizer, and
+``jtag_trst_n`` resets the TAP alone. The minimum low times and what each reset clears are
+given in the design plan, Resets. No reset clears the SRAMs. The table gives what the ports show
+in each case that the testbench applies, and the run that applies it. Resets are applied at
+their minimum lengths, and the gate-level runs start from random register and memory contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - case
+     - seen at the ports
+     - run
+   * - both resets from power-up
+     - every register at its reset value, IDCODE selected, samples taken from the release on
+     - ``test=resets``
+   * - ``rst_n`` alone from power-up, ``jtag_trst_n`` held high
+     - the core as after both resets; the TAP is left to the five TCK cycles with TMS high
+     - ``test=spi``
+   * - ``jtag_trst_n`` alone from power-up, ``rst_n`` held high
+     - IDCODE and BYPASS from the first TCK edge after the release; no core output is defined
+     - ``test=jtag``
+   * - ``jtag_trst_n`` during a TAP shift, channels tracking
+     - the first TCK edge after the release moves the TAP, which answers IDCODE; checkpoints
+       go on
+     - ``test=resets``
+   * - ``rst_n`` during an SPI read frame
+     - ``irq`` and ``fault`` low in the reset; a frame whose ``spi_cs_n`` falls as ``rst_n``
+       rises is served; registers read their reset values; the TAP keeps its instruction
+     - ``test=resets``
+   * - each reset alone and both, released at twelve points of the ``fe_clk`` period, during
+       an SPI read, a MBIST run, a channel start or a TAP shift
+     - an SPI frame started at the release and the first TCK edge after ``jtag_trst_n`` are
+       served; an SPI frame across ``jtag_trst_n`` alone completes; samples flow again
+     - ``test=resets``
+   * - ``rst_n`` in each of the six ``clk_core`` cycles after an ``fe_clk`` edge (sample
+       word, pointer synchronizer stages, pop)
+     - nothing of the cut transfer is stored or counted as dropped. The front end captures
+       again on the fifth ``fe_clk`` edge after the release and stores each sample on the
+       edge after its capture, so ``N`` edges and then a stopped ``fe_clk`` give a
+       SAMPLE_COUNT of ``N - 5`` and a FIFO_STATUS of 0
+     - ``test=resets``
+   * - front-end side alone in reset (``fe_clk`` stopped across ``rst_n``)
+     - an SPI frame started at the release is served; SAMPLE_COUNT and FIFO_STATUS stay 0
+       until ``fe_clk`` returns, and then count as in the row above
+     - ``test=resets``
+   * - core side alone in reset (``clk_core`` stopped across ``rst_n``, no MBIST run)
+     - ``irq`` and ``fault`` low; samples are neither stored nor counted as dropped. Once
+       ``clk_core`` runs, its release crosses in two ``fe_clk`` edges, so ``N`` edges give
+       ``N - 3``
+     - ``test=resets``
+   * - an SPI write frame that starts in ``rst_n`` and ends after it
+     - ignored, the register keeps its reset value
+     - ``test=resets``
+   * - a TAP walk through Update-IR under ``jtag_trst_n``
+     - ignored, the TAP leaves the reset in Test-Logic-Reset with IDCODE
+     - ``test=resets``
+   * - ``rst_n``, alone and with ``jtag_trst_n``, from 20 ns before the MBIST request rises
+       to 57 ns after it in 7 ns steps, and 5 us into a run
+     - no run starts after the reset, although MBIST stays loaded; MBIST_STATUS reads 0;
+       the next load runs and passes. ``A_MEN`` and ``A_BIST_MEN`` are low around every
+       ``A_BIST_EN`` change, through the reset as well
+     - ``test=resets``
+   * - ``rst_n`` in each TCK cycle of the status transfer before a Capture-DR under MBIST
+     - the data register holds the status of the run if ``rst_n`` falls after the TCK edge
+       two before the capture, and 0 otherwise; MBIST_STATUS then reads 0
+     - ``test=resets``
+   * - ``rst_n`` in a checkpoint burst, 11 ``clk_core`` cycles after ``irq`` rises, with all
+       four channels of every engine queued
+     - the state SRAM keeps the complete checkpoints of a leading run of each engine's
+       channels in channel order, two or three of them
+     - ``test=resets``
+   * - ``jtag_trst_n`` across the MBIST start and the switch to the BIST ports, in 7.3 ns steps
+     - the run stops with the access rule kept and samples flow again
+     - ``test=mbist``
+
 Meeting requests
 ----------------
 

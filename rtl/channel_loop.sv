@@ -495,12 +495,21 @@ module channel_loop (
   assign snapshot_code_phase = stage4.code_phase;
   assign snapshot_code_rate = code_rate_value;
 
-  assert property (@(posedge clk) !rst_n || pending == config_pending[s4_channel]) else $error("channel_loop: registered pending flag out of step with the rotation");
+  // checks wait for a first reset, because the start state is random
+  logic reset_seen = 1'b0;
 
-  assert property (@(posedge clk) !rst_n || !end4 || valid4) else $error("channel_loop: integration end on an empty slot");
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
-  assert property (@(posedge clk) !rst_n || !restore_merge || !pending) else $error("channel_loop: restore merge into a channel with a configuration write");
+  assert property (@(posedge clk) !reset_seen || !rst_n || pending == config_pending[s4_channel]) else $error("channel_loop: registered pending flag out of step with the rotation");
 
-  assert property (@(posedge clk) !rst_n || (phase == rotation_phase)) else $error("channel_loop: local phase out of step with the rotation phase");
+  assert property (@(posedge clk) !reset_seen || !rst_n || !end4 || valid4) else $error("channel_loop: integration end on an empty slot");
+
+  assert property (@(posedge clk) !reset_seen || !rst_n || !restore_merge || !pending) else $error("channel_loop: restore merge into a channel with a configuration write");
+
+  assert property (@(posedge clk) !reset_seen || !rst_n || (phase == rotation_phase)) else $error("channel_loop: local phase out of step with the rotation phase");
 
 endmodule

@@ -481,12 +481,21 @@ module corr_engine (
     end
   end
 
-  assert property (@(posedge clk) !rst_n || $onehot0({loop_code_read, restore_code_read, host_code_write})) else $error("corr_engine: two code memory accesses in one cycle");
+  // checks wait for a first reset, because the start state is random
+  logic reset_seen = 1'b0;
 
-  assert property (@(posedge clk) !rst_n || !host_code_write || !take) else $error("corr_engine: code write in a taken rotation");
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
-  assert property (@(posedge clk) !rst_n || (phase == rotation_phase)) else $error("corr_engine: local phase out of step with the rotation phase");
+  assert property (@(posedge clk) !reset_seen || !rst_n || $onehot0({loop_code_read, restore_code_read, host_code_write})) else $error("corr_engine: two code memory accesses in one cycle");
 
-  assert property (@(posedge clk) !rst_n || !$past(rst_n) || (inject_copy[phase + 2'd1][10:2] == $past(next_inject[10:2]))) else $error("corr_engine: fault field and bit sent ahead differ from the register");
+  assert property (@(posedge clk) !reset_seen || !rst_n || !host_code_write || !take) else $error("corr_engine: code write in a taken rotation");
+
+  assert property (@(posedge clk) !reset_seen || !rst_n || (phase == rotation_phase)) else $error("corr_engine: local phase out of step with the rotation phase");
+
+  assert property (@(posedge clk) !reset_seen || !rst_n || !$past(rst_n) || (inject_copy[phase + 2'd1][10:2] == $past(next_inject[10:2]))) else $error("corr_engine: fault field and bit sent ahead differ from the register");
 
 endmodule

@@ -421,6 +421,8 @@ module dump_unit (
 
   // restore engine
   restore_state_t restore_state;
+  restore_state_t restore_next;
+  logic [6:0]     restore_in;
   logic [1:0]     restore_channel;
   logic           restore_slot;
   logic [2:0]     issue_count;
@@ -529,7 +531,7 @@ module dump_unit (
 
   assign chip_word = restore_pilot ? code_pilot_word : code_data_word;
 
-  assign restore_abandon = (config_write[restore_channel] || config_pending[restore_channel]) && (restore_state != RestoreIdle);
+  assign restore_abandon = (config_write[restore_channel] || config_pending[restore_channel]) && !restore_in[RestoreIdle];
   assign startable = restore_request & ~config_pending & ~config_write;
 
   always_comb begin
@@ -541,9 +543,9 @@ module dump_unit (
     end
   end
 
-  assign restore_read_request = (restore_state == RestoreRead) && (issue_count < 3'd6);
+  assign restore_read_request = restore_in[RestoreRead] && (issue_count < 3'd6);
   assign restore_read_address = {2'b00, restore_channel, restore_slot, issue_count};
-  assign restore_code_read = (restore_state == RestoreChips) && !chip_in_flight && (phase == restore_channel);
+  assign restore_code_read = restore_in[RestoreChips] && !chip_in_flight && (phase == restore_channel);
   assign restore_code_pilot = restore_pilot;
   assign restore_code_address = {restore_channel, chip_half_chip[12:7]};
   assign restore_half_chip = remainder;
@@ -552,13 +554,66 @@ module dump_unit (
 
   logic stop_no_slot;
   logic stop_double;
+  logic dump_settled;
 
-  assign stop_no_slot = (restore_state == RestoreWaitDump) && !restore_abandon && !occupied[restore_channel] && !(writer_busy && writer_channel == restore_channel) && !(build_valid && build_channel == restore_channel) && !slot_valid[restore_channel][latest_slot[restore_channel]];
-  assign stop_double = (restore_state == RestoreRead) && !restore_abandon && (decode_count == 3'd6) && any_double;
+  assign dump_settled = !occupied[restore_channel] && !(writer_busy && writer_channel == restore_channel) && !(build_valid && build_channel == restore_channel);
+  assign stop_no_slot = restore_in[RestoreWaitDump] && !restore_abandon && dump_settled && !slot_valid[restore_channel][latest_slot[restore_channel]];
+  assign stop_double = restore_in[RestoreRead] && !restore_abandon && (decode_count == 3'd6) && any_double;
+
+  // The state is also held one-hot, so that every datapath enable below comes from one
+  // flop and a single gate and no path crosses two of the wide enable nets.
+  always_comb begin
+    restore_next = restore_state;
+    case (restore_state)
+      RestoreIdle: begin
+        if ((startable != 4'd0) && !mbist_hold) begin
+          restore_next = RestoreWaitDump;
+        end
+      end
+      RestoreWaitDump: begin
+        if (dump_settled) begin
+          restore_next = stop_no_slot ? RestoreIdle : RestoreRead;
+        end
+      end
+      RestoreRead: begin
+        if (decode_count == 3'd6) begin
+          restore_next = any_double ? RestoreIdle : RestoreMultiply;
+        end
+      end
+      RestoreMultiply: begin
+        if (step >= 5'd24) begin
+          restore_next = RestoreDivide;
+        end
+      end
+      RestoreDivide: begin
+        if (step == 5'd24) begin
+          restore_next = RestoreChips;
+        end
+      end
+      RestoreChips: begin
+        if (chip_in_flight && phase == restore_channel + 2'd2 && chip_index == 2'd2) begin
+          restore_next = RestoreWriteIn;
+        end
+      end
+      RestoreWriteIn: begin
+        if (restore_merge) begin
+          restore_next = RestoreIdle;
+        end
+      end
+      default: restore_next = RestoreIdle;
+    endcase
+
+    // an abandoned restore only returns to idle, and its datapath registers are all
+    // reloaded before the next restore uses them
+    if (restore_abandon) begin
+      restore_next = RestoreIdle;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restore_state <= RestoreIdle;
+      restore_in <= 7'd1 << RestoreIdle;
       restore_channel <= '0;
       restore_slot <= 1'b0;
       issue_count <= '0;
@@ -588,135 +643,105 @@ module dump_unit (
       restore_merge <= 1'b0;
     end else begin
       read_pipe_valid <= {read_pipe_valid[0], restore_read_grant};
+      restore_state <= restore_next;
+      restore_in <= 7'd1 << restore_next;
 
       // the merge strobe selects the whole write-back, so it comes from a flop set
       // in the cycle before the channel's S4
-      restore_merge <= (restore_state == RestoreWriteIn) && !restore_merge && !restore_abandon && (phase + 2'd2 == restore_channel);
+      restore_merge <= restore_in[RestoreWriteIn] && !restore_merge && !restore_abandon && (phase + 2'd2 == restore_channel);
       read_pipe_word <= {read_pipe_word[0], issue_count};
 
-      case (restore_state)
-        RestoreIdle: begin
-          if ((startable != 4'd0) && !mbist_hold) begin
-            restore_state <= RestoreWaitDump;
-            restore_channel <= start_restore_channel;
+      if (restore_in[RestoreIdle] && (startable != 4'd0) && !mbist_hold) begin
+        restore_channel <= start_restore_channel;
+      end
+
+      // wait for the channel's pending checkpoint, then take the latest slot
+      if (restore_in[RestoreWaitDump]) begin
+        if (dump_settled) begin
+          if (!stop_no_slot) begin
+            restore_slot <= latest_slot[restore_channel];
+            issue_count <= '0;
+            decode_count <= '0;
+            any_single <= 1'b0;
+            any_double <= 1'b0;
           end
         end
+      end
 
-        // wait for the channel's pending checkpoint, then take the latest slot
-        RestoreWaitDump: begin
-          if (!occupied[restore_channel] && !(writer_busy && writer_channel == restore_channel) && !(build_valid && build_channel == restore_channel)) begin
-            if (stop_no_slot) begin
-              restore_state <= RestoreIdle;
-            end else begin
-              restore_state <= RestoreRead;
-              restore_slot <= latest_slot[restore_channel];
-              issue_count <= '0;
-              decode_count <= '0;
-              any_single <= 1'b0;
-              any_double <= 1'b0;
+      if (restore_in[RestoreRead]) begin
+        if (restore_read_grant) begin
+          issue_count <= issue_count + 3'd1;
+        end
+        if (read_pipe_valid[1]) begin
+          decode_count <= decode_count + 3'd1;
+          any_single <= any_single || decode_single;
+          any_double <= any_double || decode_double;
+          case (read_pipe_word[1])
+            3'd1: checkpoint_half_chip <= decoded[52:40];
+            3'd3: begin
+              carrier_product <= decoded[27:0];
+              carrier_multiplicand <= decoded[55:28];
+              restore_carrier_rate <= decoded[55:28];
             end
-          end
-        end
-
-        RestoreRead: begin
-          if (restore_read_grant) begin
-            issue_count <= issue_count + 3'd1;
-          end
-          if (read_pipe_valid[1]) begin
-            decode_count <= decode_count + 3'd1;
-            any_single <= any_single || decode_single;
-            any_double <= any_double || decode_double;
-            case (read_pipe_word[1])
-              3'd1: checkpoint_half_chip <= decoded[52:40];
-              3'd3: begin
-                carrier_product <= decoded[27:0];
-                carrier_multiplicand <= decoded[55:28];
-                restore_carrier_rate <= decoded[55:28];
-              end
-              3'd4: begin
-                code_product <= {decoded[27:0], 24'd0};
-                restore_code_rate <= decoded[55:28];
-              end
-              3'd5: checkpoint_count <= decoded[23:0];
-              default: begin
-              end
-            endcase
-          end
-          if (decode_count == 3'd6) begin
-            if (any_double) begin
-              restore_state <= RestoreIdle;
-            end else begin
-              restore_state <= RestoreMultiply;
-              step <= '0;
-              elapsed <= adder_sum[ElapsedCount][23:0];
+            3'd4: begin
+              code_product <= {decoded[27:0], 24'd0};
+              restore_code_rate <= decoded[55:28];
             end
-          end
-        end
-
-        // phase plus rate times elapsed samples, least significant bit of the count
-        // first. The code phase starts 24 bits up and leaves the product register
-        // with phase plus product, so every step needs a 28-bit add only.
-        RestoreMultiply: begin
-          step <= step + 5'd1;
-          if (step < 5'd24) begin
-            elapsed <= {1'b0, elapsed[23:1]};
-            carrier_product <= adder_sum[CarrierStep][27:0];
-            carrier_multiplicand <= {carrier_multiplicand[26:0], 1'b0};
-            code_product <= {code_partial, code_product[23:1]};
-          end else begin
-            restore_carrier_phase <= carrier_product;
-            restore_code_phase <= code_product[27:0];
-            dividend <= {12'({1'b0, code_product[51:41]} + 12'(adder_carries[DividendSum][13])), adder_sum[DividendSum][12:0]};
-            remainder <= '0;
-            period_count <= '0;
-            step <= '0;
-            restore_state <= RestoreDivide;
-          end
-        end
-
-        // half-chip position by 2L, with the quotient kept modulo N
-        RestoreDivide: begin
-          step <= step + 5'd1;
-          dividend <= {dividend[23:0], 1'b0};
-          remainder <= remainder_next;
-          period_count <= period_next;
-          if (step == 5'd24) begin
-            restore_state <= RestoreChips;
-            chip_in_flight <= 1'b0;
-            chip_index <= '0;
-            chip_half_chip <= remainder_next;
-          end
-        end
-
-        // early, prompt and late chips, read in the channel's own S1 cycles
-        RestoreChips: begin
-          if (restore_code_read) begin
-            chip_in_flight <= 1'b1;
-          end
-          if (chip_in_flight && phase == restore_channel + 2'd2) begin
-            chip_in_flight <= 1'b0;
-            chips <= {chips[1:0], chip_word[chip_half_chip[6:1]]};
-            chip_half_chip <= (chip_half_chip == 13'd0) ? 13'(code_span - 14'd1) : chip_half_chip - 13'd1;
-            chip_index <= chip_index + 2'd1;
-            if (chip_index == 2'd2) begin
-              restore_state <= RestoreWriteIn;
+            3'd5: checkpoint_count <= decoded[23:0];
+            default: begin
             end
-          end
+          endcase
         end
-
-        RestoreWriteIn: begin
-          if (restore_merge) begin
-            restore_state <= RestoreIdle;
-          end
+        if (decode_count == 3'd6 && !any_double) begin
+          step <= '0;
+          elapsed <= adder_sum[ElapsedCount][23:0];
         end
+      end
 
-        default: restore_state <= RestoreIdle;
-      endcase
+      // phase plus rate times elapsed samples, least significant bit of the count
+      // first. The code phase starts 24 bits up and leaves the product register
+      // with phase plus product, so every step needs a 28-bit add only.
+      if (restore_in[RestoreMultiply]) begin
+        step <= step + 5'd1;
+        if (step < 5'd24) begin
+          elapsed <= {1'b0, elapsed[23:1]};
+          carrier_product <= adder_sum[CarrierStep][27:0];
+          carrier_multiplicand <= {carrier_multiplicand[26:0], 1'b0};
+          code_product <= {code_partial, code_product[23:1]};
+        end else begin
+          restore_carrier_phase <= carrier_product;
+          restore_code_phase <= code_product[27:0];
+          dividend <= {12'({1'b0, code_product[51:41]} + 12'(adder_carries[DividendSum][13])), adder_sum[DividendSum][12:0]};
+          remainder <= '0;
+          period_count <= '0;
+          step <= '0;
+        end
+      end
 
-      // An abandoned restore only returns to idle. Its datapath registers are all
-      // reloaded before the next restore uses them, so they need not wait for this.
-      if (restore_abandon) begin
-        restore_state <= RestoreIdle;
+      // half-chip position by 2L, with the quotient kept modulo N
+      if (restore_in[RestoreDivide]) begin
+        step <= step + 5'd1;
+        dividend <= {dividend[23:0], 1'b0};
+        remainder <= remainder_next;
+        period_count <= period_next;
+        if (step == 5'd24) begin
+          chip_in_flight <= 1'b0;
+          chip_index <= '0;
+          chip_half_chip <= remainder_next;
+        end
+      end
+
+      // early, prompt and late chips, read in the channel's own S1 cycles
+      if (restore_in[RestoreChips]) begin
+        if (restore_code_read) begin
+          chip_in_flight <= 1'b1;
+        end
+        if (chip_in_flight && phase == restore_channel + 2'd2) begin
+          chip_in_flight <= 1'b0;
+          chips <= {chips[1:0], chip_word[chip_half_chip[6:1]]};
+          chip_half_chip <= (chip_half_chip == 13'd0) ? 13'(code_span - 14'd1) : chip_half_chip - 13'd1;
+          chip_index <= chip_index + 2'd1;
+        end
       end
     end
   end
@@ -853,7 +878,7 @@ module dump_unit (
             restore_request[channel] <= 1'b1;
           end
         end
-        if (restore_state == RestoreIdle && startable != 4'd0 && !mbist_hold && start_restore_channel == 2'(channel)) begin
+        if (restore_in[RestoreIdle] && startable != 4'd0 && !mbist_hold && start_restore_channel == 2'(channel)) begin
           restore_request[channel] <= 1'b0;
         end
         if (restore_merge && restore_channel == 2'(channel)) begin
@@ -871,12 +896,12 @@ module dump_unit (
           restoring[channel] <= 1'b0;
           stopped[channel] <= 1'b1;
         end
-        if (restore_state == RestoreRead && read_pipe_valid[1] && restore_channel == 2'(channel) && decode_single) begin
+        if (restore_in[RestoreRead] && read_pipe_valid[1] && restore_channel == 2'(channel) && decode_single) begin
           corrected_bit[channel] <= 1'b1;
         end else if (status_clear[channel][11]) begin
           corrected_bit[channel] <= 1'b0;
         end
-        if (restore_state == RestoreRead && read_pipe_valid[1] && restore_channel == 2'(channel) && decode_double) begin
+        if (restore_in[RestoreRead] && read_pipe_valid[1] && restore_channel == 2'(channel) && decode_double) begin
           uncorrectable_bit[channel] <= 1'b1;
         end else if (status_clear[channel][12]) begin
           uncorrectable_bit[channel] <= 1'b0;
@@ -907,7 +932,7 @@ module dump_unit (
   end
 
   assign channel_hold = restoring | stopped;
-  assign dump_quiet = (occupied == 4'd0) && !writer_busy && !build_valid && (restore_state == RestoreIdle);
+  assign dump_quiet = (occupied == 4'd0) && !writer_busy && !build_valid && restore_in[RestoreIdle];
 
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
@@ -928,21 +953,35 @@ module dump_unit (
     end
   end
 
+  // Checks wait for a first reset, because the start state is random. The target comparison
+  // also skips the cycle after a release, because a simulation from a random start leaves the
+  // clock-gated targets unreset when the reset net never falls, and the cycle after a shift,
+  // which loads every target at once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the channel must be back in the loop exactly at its target count
-  assert property (@(posedge clk) !rst_n || (phase == 2'd1) || (phase == 2'd2) || (slot_count == sample_count)) else $error("dump_unit: registered slot count out of step with the sample count");
+  assert property (@(posedge clk) !reset_seen || !rst_n || (phase == 2'd1) || (phase == 2'd2) || (slot_count == sample_count)) else $error("dump_unit: registered slot count out of step with the sample count");
 
-  assert property (@(posedge clk) !rst_n || (phase != 2'd1) || (slot_count == $past(sample_count))) else $error("dump_unit: registered slot count out of step with the count before the increment");
+  assert property (@(posedge clk) !reset_seen || !rst_n || (phase != 2'd1) || (slot_count == $past(sample_count))) else $error("dump_unit: registered slot count out of step with the count before the increment");
 
-  assert property (@(posedge clk) !rst_n || (phase != 2'd2) || (slot_count == $past(slot_count))) else $error("dump_unit: registered slot count changed between phases 1 and 2");
+  assert property (@(posedge clk) !reset_seen || !rst_n || (phase != 2'd2) || (slot_count == $past(slot_count))) else $error("dump_unit: registered slot count changed between phases 1 and 2");
 
-  assert property (@(posedge clk) !rst_n || (target_reached == (24'(slot_count - target_count[s4_channel]) < 24'h800000))) else $error("dump_unit: registered target comparison out of step");
+  assert property (@(posedge clk) !reset_seen || !rst_n || !$past(rst_n) || $past(scan_en) || (target_reached == (24'(slot_count - target_count[s4_channel]) < 24'h800000))) else $error("dump_unit: registered target comparison out of step");
 
-  assert property (@(posedge clk) !rst_n || (release_restore == 4'd0) || (slot_count == target_count[s4_channel])) else $error("dump_unit: restore released after its target sample count");
+  assert property (@(posedge clk) !reset_seen || !rst_n || (release_restore == 4'd0) || (slot_count == target_count[s4_channel])) else $error("dump_unit: restore released after its target sample count");
 
-  assert property (@(posedge clk) !rst_n || !restore_merge || (s4_channel == restore_channel)) else $error("dump_unit: restore merged into another channel's slot");
+  assert property (@(posedge clk) !reset_seen || !rst_n || !restore_merge || (s4_channel == restore_channel)) else $error("dump_unit: restore merged into another channel's slot");
 
-  assert property (@(posedge clk) !rst_n || $onehot0({build_valid, restore_read_grant, host_read_grant})) else $error("dump_unit: two state memory accesses in one cycle");
+  assert property (@(posedge clk) !reset_seen || !rst_n || (restore_in == 7'd1 << restore_state)) else $error("dump_unit: one-hot restore state out of step with the encoded state");
 
-  assert property (@(posedge clk) !rst_n || (phase == rotation_phase)) else $error("dump_unit: local phase out of step with the rotation phase");
+  assert property (@(posedge clk) !reset_seen || !rst_n || $onehot0({build_valid, restore_read_grant, host_read_grant})) else $error("dump_unit: two state memory accesses in one cycle");
+
+  assert property (@(posedge clk) !reset_seen || !rst_n || (phase == rotation_phase)) else $error("dump_unit: local phase out of step with the rotation phase");
 
 endmodule

@@ -209,8 +209,17 @@ module host_regs #(
     end
   end
 
+  // checks wait for a first reset, because the start state is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the slave never asks while an engine access is open
-  assert property (@(posedge clk) !rst_n || !waiting || !access_request)
+  assert property (@(posedge clk) !reset_seen || !rst_n || !waiting || !access_request)
     else $error("host_regs: access request while an engine access is open");
 
 endmodule

@@ -147,13 +147,22 @@ module host_spi (
     end
   end
 
+  // checks wait for a first reset, because the start state is random
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // miso moves only on a detected edge
-  assert property (@(posedge clk) !rst_n || spi_miso == $past(spi_miso)
+  assert property (@(posedge clk) !reset_seen || !rst_n || spi_miso == $past(spi_miso)
                    || $past(sclk_rise || select_fall || select_n_synced))
     else $error("host_spi: spi_miso moved between detected edges");
 
   // the header and turnaround send zeros
-  assert property (@(posedge clk) !rst_n || frame_stage == FrameData || !spi_miso)
+  assert property (@(posedge clk) !reset_seen || !rst_n || frame_stage == FrameData || !spi_miso)
     else $error("host_spi: spi_miso high in the header or turnaround");
 
 endmodule

@@ -167,18 +167,34 @@ module sample_fifo #(
     end
   end
 
+  // checks wait for a first reset in their own domain, because the start state is random
+  logic reset_seen = 1'b0;
+  logic fe_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge fe_clock) begin
+    if (!fe_rst_n) begin
+      fe_reset_seen <= 1'b1;
+    end
+  end
+
   // gray pointers move one bit at a time
-  assert property (@(posedge fe_clock) !fe_rst_n || $onehot0(write_gray ^ $past(write_gray)))
+  assert property (@(posedge fe_clock) !fe_reset_seen || !fe_rst_n || $onehot0(write_gray ^ $past(write_gray)))
     else $error("sample_fifo: write pointer moved by more than one Gray step");
 
-  assert property (@(posedge clk) !rst_n || $onehot0(read_gray ^ $past(read_gray)))
+  assert property (@(posedge clk) !reset_seen || !rst_n || $onehot0(read_gray ^ $past(read_gray)))
     else $error("sample_fifo: read pointer moved by more than one Gray step");
 
-  assert property (@(posedge fe_clock) !fe_rst_n || $onehot0(drop_gray ^ $past(drop_gray)))
+  assert property (@(posedge fe_clock) !fe_reset_seen || !fe_rst_n || $onehot0(drop_gray ^ $past(drop_gray)))
     else $error("sample_fifo: drop count moved by more than one Gray step");
 
   // the reader never passes the writer
-  assert property (@(posedge clk) !rst_n || !pop || !empty)
+  assert property (@(posedge clk) !reset_seen || !rst_n || !pop || !empty)
     else $error("sample_fifo: pop from an empty fifo");
 
 endmodule

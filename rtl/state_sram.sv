@@ -46,7 +46,17 @@ module state_sram (
     end
   end
 
+  // The rule holds through rst_n as well, so the check only waits until a reset has been
+  // sampled twice, by when every enable and A_BIST_EN have left their random start values.
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= {reset_seen[0], 1'b1};
+    end
+  end
+
   // no access in the cycle before and the cycle after a change of A_BIST_EN
-  assert property (@(posedge clk) !rst_n || !$changed(bist_enable) || (!memory_enable && !bist_memory_enable && $past(!memory_enable && !bist_memory_enable))) else $error("state_sram: access next to an A_BIST_EN change");
+  assert property (@(posedge clk) !reset_seen[1] || !$changed(bist_enable) || (!memory_enable && !bist_memory_enable && $past(!memory_enable && !bist_memory_enable))) else $error("state_sram: access next to an A_BIST_EN change");
 
 endmodule

@@ -109,17 +109,26 @@ module santolina_corr_tb;
       fail($sformatf("%s: expected %016h, seen %016h", what, expected, seen));
   endtask
 
-  // clocks
+  // clocks; a run may stop clk_core low to hold the core side of the FIFO in reset
+  bit core_clock_stopped = 1'b0;
+
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
       sclk_half_ns = 4.0 * period_ns;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_core || !core_clock_stopped)
+        clk_core = ~clk_core;
+    end
   end
 
-  // 30.547 ns in steps of 1 ps
+  // 30.547 ns in steps of 1 ps; a run may stop it low to hold every channel on one sample
+  bit fe_clock_stopped = 1'b0;
+
   initial begin
     #3.1;
     forever begin
+      wait (!fe_clock_stopped);
       fe_clk = 1'b1;
       #15.273;
       fe_clk = 1'b0;
@@ -779,6 +788,35 @@ module santolina_corr_tb;
     #200.0;
   endtask
 
+  // minimum low times of the design plan's Resets section
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real TAP_RESET_NS = 50.0;
+
+  // The first reset of a run, from the power-up state at the minimum lengths: rst_n alone (kind
+  // 0), jtag_trst_n alone (1) or both (2). A TAP left out of reset reaches Test-Logic-Reset on
+  // the five TCK cycles with TMS high that every run starts with.
+  int release_edge = 0;
+
+  task automatic power_up(input int kind);
+    rst_n = kind == 1;
+    jtag_trst_n = kind == 0;
+    spi_cs_n = 1'b1;
+    spi_sclk = 1'b0;
+    fork
+      if (kind != 1) begin
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+        release_edge = fe_edge;
+      end
+      if (kind != 0) begin
+        #(TAP_RESET_NS);
+        jtag_trst_n = 1'b1;
+      end
+    join
+    clear_checker();
+    #200.0;
+  endtask
+
   task automatic check_id();
     logic [63:0] value;
     reg_read(ID_ADDRESS, value);
@@ -861,7 +899,7 @@ module santolina_corr_tb;
     logic miso_bit;
     int channel;
     load_case("spi");
-    reset_chip(200.0);
+    power_up(0);
     check_id();
     reg_write(IRQ_ENABLE_ADDRESS, 64'hFFFF_FFFF_FFFF_FFFF);
     reg_read(IRQ_ENABLE_ADDRESS, value);
@@ -1020,7 +1058,7 @@ module santolina_corr_tb;
     tap_state_t path_state;
     logic [6:0] path;
     int length;
-    reset_chip(200.0);
+    power_up(1);
     tdo_edge_check = 1'b1;
 
     // IDCODE is the reset instruction
@@ -2202,8 +2240,6 @@ module santolina_corr_tb;
     check_host_read_of_fault(3);
   endtask
 
-  int release_edge;
-
   // resets alone and together, in mid-traffic, at their minimum lengths
   task automatic check_reset_values(input string when);
     spi_read(ID_ADDRESS, 8);
@@ -2232,8 +2268,11 @@ module santolina_corr_tb;
     real phase;
     real reset_time;
     load_case("resets");
-    reset_chip(200.0);
+    power_up(2);
     check_id();
+    check_reset_values("after power-up");
+    tap_step(1'b0, 1'b0, tdo);
+    check_idcode("after power-up");
     reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
     tap_step(1'b0, 1'b0, tdo);
     load_code(0);
@@ -2389,6 +2428,403 @@ module santolina_corr_tb;
     check_reset_values("after rst_n with every channel written");
     for (int channel = 0; channel < CHANNELS; channel++)
       check_channel_reset(channel, "after rst_n with every channel written");
+
+    reset_transfer_cycles();
+    reset_fifo_sides();
+    reset_refuses_transfers();
+    reset_mbist_start();
+    reset_mbist_status();
+    reset_in_burst();
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    release_edge = fe_edge;
+    spi_abort = 1'b0;
+    clear_checker();
+  endtask
+
+  // Samples stored since fe_clk was stopped, once the FIFO has drained. The clock stays stopped.
+  task automatic frozen_sample_count(output int count, output logic [63:0] status);
+    fe_clock_stopped = 1'b1;
+    #300.0;
+    spi_read(FIFO_STATUS_ADDRESS, 2);
+    status = spi_words[0];
+    count = int'(spi_words[1][23:0]);
+  endtask
+
+  // rst_n at its minimum length from each clk_core cycle of a sample's transfer (word and write
+  // pointer at the fe_clk edge, the pointer's two synchronizer stages, the pop). The write side
+  // captures again on the fifth fe_clk edge after the release and stores on the sixth, so with
+  // fe_clk then stopped five fewer samples than edges are counted, and nothing of the cut
+  // transfer remains.
+  task automatic reset_transfer_cycles();
+    logic [63:0] status;
+    int count;
+    int edges;
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      @(posedge fe_clk);
+      repeat (cycle)
+        @(posedge clk_core);
+      #1.0;
+      assert_core_reset();
+      #(CORE_RESET_NS);
+      release_core_reset();
+      check_id();
+      frozen_sample_count(count, status);
+      edges = fe_edge - release_edge;
+      if (count != edges - 5 || status !== 64'h0)
+        fail($sformatf("rst_n %0d cycles after an fe_clk edge: %0d samples from %0d edges, FIFO_STATUS %016h",
+                       cycle, count, edges, status));
+      fe_clock_stopped = 1'b0;
+    end
+  endtask
+
+  // Each side of the FIFO held in reset alone, by stopping its clock across rst_n
+  task automatic reset_fifo_sides();
+    logic [63:0] status;
+    int count;
+
+    // front-end side: the core answers in the first cycle, and the write side captures from the
+    // fifth fe_clk edge
+    fe_clock_stopped = 1'b1;
+    #100.0;
+    assert_core_reset();
+    #(CORE_RESET_NS);
+    release_core_reset();
+    check_id();
+    frozen_sample_count(count, status);
+    if (count != 0 || status !== 64'h0)
+      fail($sformatf("front end in reset: %0d samples, FIFO_STATUS %016h", count, status));
+    release_edge = fe_edge;
+    fe_clock_stopped = 1'b0;
+    repeat (40)
+      @(posedge fe_clk);
+    frozen_sample_count(count, status);
+    if (count != 35 || status !== 64'h0)
+      fail($sformatf("front end out of reset: %0d samples stored from 40 fe_clk edges, FIFO_STATUS %016h", count,
+                     status));
+
+    // core side: with clk_core stopped the read side stays in reset, and samples arriving at the
+    // front end are neither stored nor counted as dropped
+    fe_clock_stopped = 1'b0;
+    core_clock_stopped = 1'b1;
+    #10.0;
+    assert_core_reset();
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    repeat (100)
+      @(posedge fe_clk);
+    if (irq !== 1'b0 || fault !== 1'b0)
+      fail($sformatf("irq %b fault %b with the core held in reset", irq, fault));
+    fe_clock_stopped = 1'b1;
+    core_clock_stopped = 1'b0;
+    #100.0;
+    release_core_reset();
+    check_id();
+    frozen_sample_count(count, status);
+    if (count != 0 || status !== 64'h0)
+      fail($sformatf("after 100 samples at a FIFO whose read side was in reset: %0d samples, FIFO_STATUS %016h", count,
+                     status));
+    release_edge = fe_edge;
+    fe_clock_stopped = 1'b0;
+    repeat (40)
+      @(posedge fe_clk);
+    frozen_sample_count(count, status);
+    if (count != 37 || status !== 64'h0)
+      fail($sformatf("read side released first: %0d samples stored from 40 fe_clk edges, FIFO_STATUS %016h", count,
+                     status));
+    fe_clock_stopped = 1'b0;
+  endtask
+
+  // No port takes a transfer while the logic behind it is in reset: an SPI write frame that
+  // starts in reset and ends after the release, and a TAP walk to Update-IR under jtag_trst_n
+  task automatic reset_refuses_transfers();
+    logic [63:0] value;
+    logic [3:0] captured;
+    logic tdo;
+    assert_core_reset();
+    spi_abort = 1'b0;
+    fork
+      reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
+      begin
+        #2000.0;
+        release_core_reset();
+      end
+    join
+    reg_read(IRQ_ENABLE_ADDRESS, value);
+    expect_equal("IRQ_ENABLE after a write frame begun in reset", value, 64'h0);
+
+    @(negedge jtag_tck);
+    jtag_trst_n = 1'b0;
+    tap_instruction(IR_BYPASS, captured);
+    jtag_trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, tdo);
+    check_idcode("after an instruction load under jtag_trst_n");
+  endtask
+
+  // rst_n, alone and with jtag_trst_n, from 20 ns before the MBIST request rises, through its
+  // synchronizer, into the running sequencer. An instruction still loaded starts no run after
+  // rst_n, so the status reads zero at once and after the time a run takes.
+  task automatic reset_mbist_start();
+    logic [63:0] value;
+    logic [3:0] captured;
+    logic tdo;
+    real offset;
+    bit both;
+    for (int step = 0; step < 24; step++) begin
+      offset = -20.0 + 7.0 * (step / 2);
+      both = step % 2;
+      tap_instruction(IR_IDCODE, captured);
+      @(posedge jtag_tck);
+      fork
+        tap_instruction(IR_MBIST, captured);
+        begin
+          #(500.0 + offset);
+          assert_core_reset();
+          if (both)
+            jtag_trst_n = 1'b0;
+          #(TAP_RESET_NS);
+          jtag_trst_n = 1'b1;
+          #(CORE_RESET_NS - TAP_RESET_NS);
+          release_core_reset();
+        end
+      join
+      if (both)
+        tap_step(1'b0, 1'b0, tdo);
+      read_mbist_status(value);
+      expect_equal($sformatf("MBIST_STATUS after %s %0.0f ns from the MBIST request",
+                             both ? "both resets" : "rst_n", offset), value, 64'h0);
+    end
+    #25000.0;
+    read_mbist_status(value);
+    expect_equal("MBIST_STATUS 25 us after the last reset across a MBIST start", value, 64'h0);
+
+    // once more well into the run, with the memories on their BIST ports
+    tap_instruction(IR_IDCODE, captured);
+    tap_instruction(IR_MBIST, captured);
+    #5000.0;
+    read_mbist_status(value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("MBIST_STATUS %016h, run not started", value));
+    assert_core_reset();
+    #(CORE_RESET_NS);
+    release_core_reset();
+    #25000.0;
+    read_mbist_status(value);
+    expect_equal("MBIST_STATUS 25 us after rst_n cut a run", value, 64'h0);
+
+    // the next load runs on memories and sequencers that the reset left consistent
+    tap_instruction(IR_IDCODE, captured);
+    tap_instruction(IR_MBIST, captured);
+    wait_mbist_done(100.0, value);
+    expect_equal("MBIST_STATUS of a run after rst_n", value, 64'h5);
+    reg_write(MBIST_STATUS_ADDRESS, 64'h4);
+    check_sample_flow("after the MBIST runs cut by rst_n", 5.0);
+    reg_write(FIFO_STATUS_ADDRESS, 64'h1_0000);
+  endtask
+
+  // rst_n in each TCK cycle of the status transfer into the TAP. Capture-DR takes what the TAP's
+  // synchronizer sampled two TCK edges earlier, so the status of the run or zero.
+  task automatic reset_mbist_status();
+    logic [63:0] value;
+    logic [63:0] data_out;
+    logic [3:0] captured;
+    logic tdo;
+    real offset;
+    logic [10:0] expected;
+    for (int step = 0; step < 6; step++) begin
+      offset = -130.0 + 25.0 * step;
+      tap_instruction(IR_IDCODE, captured);
+      tap_instruction(IR_MBIST, captured);
+      wait_mbist_done(100.0, value);
+
+      // from Run-Test/Idle the capture is taken on the third rising TCK edge, 150 ns on
+      @(posedge jtag_tck);
+      fork
+        begin
+          tap_step(1'b1, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+          for (int index = 0; index < 11; index++) begin
+            tap_step(index == 10, 1'b0, tdo);
+            data_out[index] = tdo;
+          end
+          tap_step(1'b1, 1'b0, tdo);
+          tap_step(1'b0, 1'b0, tdo);
+        end
+        begin
+          #(150.0 + offset);
+          assert_core_reset();
+          #(CORE_RESET_NS);
+          release_core_reset();
+        end
+      join
+      expected = offset < -100.0 ? 11'h0 : 11'h1;
+      if (data_out[10:0] !== expected)
+        fail($sformatf("MBIST data register %03h with rst_n %0.0f ns from the capture, %03h expected", data_out[10:0],
+                       offset, expected));
+      read_mbist_status(value);
+      expect_equal("MBIST_STATUS after rst_n", value, 64'h0);
+    end
+    tap_instruction(IR_IDCODE, captured);
+  endtask
+
+  // Every channel gets the same rates and CONFIG while fe_clk stands, so that all start on one
+  // sample and their integrations end together. Each engine then queues four snapshots in one
+  // rotation, every 132 samples.
+  localparam logic [63:0] ALIKE_CARRIER_RATE = 64'h0123456;
+  localparam logic [63:0] ALIKE_CODE_RATE = 64'hF851EB8;
+  localparam logic [63:0] ALIKE_CONFIG = (64'h1 << 35) | (64'd8 << 20) | 64'd63;
+
+  task automatic configure_alike();
+    fe_clock_stopped = 1'b1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      spi_words[0] = ALIKE_CARRIER_RATE;
+      spi_words[1] = ALIKE_CODE_RATE;
+      spi_words[2] = ALIKE_CONFIG;
+      spi_write(channel_address(channel, CARRIER_RATE), 3);
+    end
+    fe_clock_stopped = 1'b0;
+  endtask
+
+  task automatic wait_irq_edge(input real limit_us, input string what);
+    fork
+      begin
+        fork
+          @(posedge irq);
+          #(limit_us * 1000.0);
+        join_any
+        disable fork;
+      end
+    join
+    if (irq !== 1'b1)
+      fail($sformatf("no irq %s", what));
+  endtask
+
+  // The first checkpoint of a burst raises irq, and the others follow every six cycles in
+  // channel order. rst_n lands between the second and the fourth, and the state SRAM, which no
+  // reset clears, keeps what was written: complete checkpoints of a leading run of each
+  // engine's channels.
+  localparam int BURST_RESET_CYCLES = 11;
+
+  task automatic reset_in_burst();
+    logic [63:0] first;
+    logic [63:0] word;
+    int written;
+    bit gap;
+    reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
+    configure_alike();
+    wait_irq_edge(20.0, "from a burst of checkpoints");
+    repeat (BURST_RESET_CYCLES)
+      @(posedge clk_core);
+    #1.0;
+    assert_core_reset();
+    #100.0;
+    rst_n = 1'b1;
+    release_edge = fe_edge;
+    spi_abort = 1'b0;
+    clear_checker();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      written = 0;
+      gap = 1'b0;
+      first = '0;
+      for (int channel = 0; channel < 4; channel++) begin
+        reg_read(state_address(engine, 16 * channel + 5), word);
+        if (channel == 0)
+          first = word;
+        if (word !== first)
+          gap = 1'b1;
+        else if (gap)
+          fail($sformatf("engine %0d: checkpoint of channel %0d written before that of channel %0d", engine,
+                         channel, written));
+        else
+          written++;
+      end
+      if (secded_status(first) != 0 || secded_correct(first)[56:24] !== '0)
+        fail($sformatf("engine %0d: channel 0 word 5 %016h is not the first checkpoint of a configuration", engine,
+                       first));
+      if (written < 2 || written > 3)
+        fail($sformatf("engine %0d: %0d checkpoints complete when rst_n cut the burst, 2 or 3 expected", engine,
+                       written));
+      else if (verbose)
+        $display("bench: engine %0d: %0d checkpoints complete when rst_n cut the burst", engine, written);
+    end
+  endtask
+
+  // One shift cycle: scan_en opens every clock gate, so each register behind one loads its next
+  // state whatever its functional enable. On the final netlist the same cycle shifts the chains,
+  // so the run that uses it is for the RTL alone.
+  task automatic scan_cycle();
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  task automatic run_scan();
+    logic [63:0] first;
+    logic [63:0] word;
+    logic [63:0] status;
+    logic [23:0] shifted;
+    real injected;
+    real target;
+    reset_chip(200.0);
+    check_id();
+    reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
+
+    // snapshot entries: a shift cycle right after the first checkpoint of a burst reloads the
+    // three entries still queued or being written from the slot in S4, a few samples later;
+    // fe_clk then stands so that no later checkpoint overwrites the slots before they are read
+    configure_alike();
+    wait_irq_edge(20.0, "from a burst of checkpoints");
+    scan_cycle();
+    fe_clock_stopped = 1'b1;
+    #2000.0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      shifted = '0;
+      first = '0;
+      for (int channel = 0; channel < 4; channel++) begin
+        reg_read(state_address(engine, 16 * channel + 5), word);
+        if (channel == 0) begin
+          first = word;
+          continue;
+        end
+        if (secded_status(word) != 0 || secded_correct(word)[56:24] !== '0)
+          fail($sformatf("engine %0d channel %0d word 5 %016h after a shift cycle", engine, channel, word));
+        if (channel == 1)
+          shifted = secded_correct(word)[23:0];
+        else if (secded_correct(word)[23:0] !== shifted)
+          fail($sformatf("engine %0d channel %0d count %0d, channel 1 count %0d: not loaded in one shift cycle",
+                         engine, channel, secded_correct(word)[23:0], shifted));
+      end
+      if (secded_status(first) != 0 || secded_correct(first)[56:24] !== '0)
+        fail($sformatf("engine %0d channel 0 word 5 %016h", engine, first));
+      if (shifted - secded_correct(first)[23:0] < 24'd1 || shifted - secded_correct(first)[23:0] > 24'd4)
+        fail($sformatf("engine %0d: entries hold count %0d after a shift cycle, integration end at %0d", engine,
+                       shifted, secded_correct(first)[23:0]));
+    end
+    fe_clock_stopped = 1'b0;
+
+    // Restore targets: a shift cycle 3 us into a restore moves every target to 256 samples after
+    // it, so the restoring channel waits about 100 samples past its own target.
+    #20000.0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      inject_state(channel, 0, 5);
+      injected = $realtime;
+      #3000.0;
+      scan_cycle();
+      target = injected + 256.0 * 30.547;
+      wait_until(target + 1500.0 - 16.0 * 2.0 * sclk_half_ns);
+      reg_read(channel_address(channel, STATUS), status);
+      if (status[STATUS_RESTORING] !== 1'b1)
+        fail($sformatf("channel %0d STATUS %016h 1.5 us after its own restore target: the shift cycle did not move it",
+                       channel, status));
+      wait_until(target + 5000.0);
+      expect_status(channel, 64'h2106, 64'h2100, "restore released at the target of a shift cycle");
+    end
   endtask
 
   initial begin
@@ -2430,8 +2866,12 @@ module santolina_corr_tb;
         run_rotation();
       end
       "resets": begin
-        watchdog_us = 2600.0;
+        watchdog_us = 3400.0;
         run_resets();
+      end
+      "scan": begin
+        watchdog_us = 1000.0;
+        run_scan();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
