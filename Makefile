@@ -14,11 +14,11 @@ export TOP SOURCES FLOW_DIR PLATFORM_DIR TECH_LEF STDCELL_LEF IO_LEF BONDPAD_LEF
 export LIB_SLOW LIB_FAST LIB_TYP IO_LIB_SLOW IO_LIB_FAST IO_LIB_TYP SRAM_LIB_SLOW SRAM_LIB_FAST SRAM_LIB_TYP
 export DONT_USE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_TO_DIE_UM MACRO_HALO_UM SEAM_GAP_UM KEEPOUT_UM SCAN_CHAINS PLACE_DENSITY THREADS
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CTS_REPAIR_TNS HOLD_MARGIN_NS
+export CLONE_SINKS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CTS_REPAIR_TNS HOLD_MARGIN_NS
 export GRT_ADJUSTMENTS PAD_RING_OFFSET_UM GRT_REPAIR_SETUP GRT_REPAIR_TNS DIODE_CELL ANTENNA_MARGIN_PCT FILL_CELLS DRT_END_ITERATION
 export OUT_DIR = $(BUILD)
 
-COMMON  := $(FLOW_DIR)/Makefile.inc $(FLOW_DIR)/scripts/common.tcl
+COMMON  := $(FLOW_DIR)/Makefile.inc $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/scripts/rc.tcl
 SDC     := $(wildcard $(FLOW_DIR)/sdc/*.sdc)
 
 .PHONY: all flow synth floorplan scan pdn place report image check-floorplan early clean cts grt route eco gds views routed-image
@@ -91,14 +91,13 @@ route: $(BUILD)/routed.odb
 $(BUILD)/routed.odb: $(BUILD)/grt.odb $(COMMON) $(FLOW_DIR)/scripts/route.tcl
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/route.log $(FLOW_DIR)/scripts/route.tcl
 
-# The routed database is the final one until the timing ECO below has run through.
-$(BUILD)/final.odb: $(BUILD)/routed.odb
-	cp $(BUILD)/routed.odb $@
-	cp $(BUILD)/routed.def $(BUILD)/final.def
+$(BUILD)/final.odb: $(BUILD)/eco.odb
+	cp $(BUILD)/eco.odb $@
+	cp $(BUILD)/eco.def $(BUILD)/final.def
 
 # timing repair on the routed database, rerouting only the nets it touched
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/routed.odb $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(SDC)
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl $(SDC)
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco.log $(FLOW_DIR)/scripts/eco.tcl
 
 # GDS: the routed DEF with the cells' layouts, then the seal ring, the front-end fill
@@ -131,10 +130,10 @@ $(BUILD)/routed.png: $(BUILD)/final.odb $(FLOW_DIR)/scripts/route_image.tcl
 DIE_UM = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(BUILD)/final.def)
 
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/$(TOP).spef $(VIEWS)/pinout.csv $(foreach corner,slow typical fast,$(VIEWS)/$(TOP)_$(corner).lib) $(BUILD)/final.gds
-$(VIEWS)/$(TOP).spef $(VIEWS)/pinout.csv &: $(BUILD)/final.odb $(COMMON) $(FLOW_DIR)/scripts/views.tcl
+views: $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/pinout.csv $(foreach corner,slow typical fast,$(VIEWS)/$(TOP)_$(corner).lib) $(BUILD)/final.gds
+$(VIEWS)/$(TOP)_slow.spef $(VIEWS)/pinout.csv &: $(BUILD)/final.odb $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/extract.tcl
 	$(OPENROAD) -log $(BUILD)/views.log $(FLOW_DIR)/scripts/views.tcl
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef $(BUILD)/sram_fast.lib $(COMMON) $(FLOW_DIR)/scripts/timing_model.tcl $(SDC)
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_slow.spef $(BUILD)/sram_fast.lib $(COMMON) $(FLOW_DIR)/scripts/timing_model.tcl $(SDC)
 	CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log $(FLOW_DIR)/scripts/timing_model.tcl
 
 early: $(BUILD)/placed.odb

@@ -487,6 +487,11 @@ Full scan in six chains of about 1,530 flops. In test mode the scan inputs are
 the test enable on ``scan_en``. The TAP flops stay off the chains so that the TAP works in
 test mode. No chain ends on a synchronizer's first stage. The RTL declares ``scan_out`` and
 drives it low. The flow replaces flops by scan flops and stitches the chains by placement.
+The design has 15,347 scan flops, so a chain holds about 2,560. Each chain runs through
+the flops of one clock root (a clock gate or the ungated clock) before it moves to the
+next, because a shift from one gated branch into another sees the skew between them. On
+route 3, where chains crossed branches at random, 2,216 of the 2,225 hold buffers on scan
+paths sat on such crossings.
 
 Pads
 ----
@@ -552,6 +557,10 @@ start 140 um inside the die edge.
    * - middle channel
      - 1,995.84 - 2 x 784.48 = 426.9 um
 
+The plan's estimate of about 30,000 instances is corrected to about 67,000 logic cells at
+three engines, which the frozen RTL gives. Three engines stay, because the nine SRAM macros,
+the March BIST on all nine and the twelve-channel peak workload fix the count.
+
 The core is split into three horizontal bands, E0 to E2 from south to north, one a engine.
 In every band the engine's logic lies between its state SRAM and its code SRAM pair, facing
 both pin edges.
@@ -589,17 +598,98 @@ north-east core corner is a placement blockage and a routing blockage on Metal1 
 Power grid
 ----------
 
-A core ring on TopMetal1 and TopMetal2 takes current from the six VDD and six VSS pads.
-TopMetal1 carries vertical and TopMetal2 horizontal stripes over the core, tied down to the
-Metal1 followpins. Over each SRAM strip, Metal5 straps cross the macros' Metal4 ``VDD!``,
+A core ring on TopMetal1 and TopMetal2 takes current from the six VDD and six VSS pads, each
+of which is tied to its ring side by straps of its own. TopMetal1 carries vertical and
+TopMetal2 horizontal stripes over the core in VDD and VSS pairs, tied down to the Metal1
+followpins. Over each SRAM strip, Metal5 straps cross the macros' Metal4 ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` stripes and tie up to TopMetal1. Only the top metals cross the
 keep-out, with no vias down.
 
 The limit is 2% static drop a rail at 1.25 times peak power, so 1.6% (19.2 mV at 1.2 V) at
-peak. With about 100 mW at peak, 125 mW at 1.25 times, each of the six VDD pads carries
-about 17 mA. The stripe widths and pitches are derived from this budget in the power grid
-script, and current density is held below 70% of the technology LEF's DC limit at 1.25
-times peak by the project's own check on the per-segment currents of the IR analysis.
+peak. Current density is held below 70% of the technology LEF's DC limit at 1.25 times peak
+by the project's own check on the per-segment currents of the IR analysis
+(``make current-density``).
+
+The grid is sized for the power that the route 3 sign-off measured, 165.4 mW at peak, so
+206.8 mW and 172 mA a rail at 1.25 times peak. In that analysis the west VSS pad carried
+55.3 mA and the west VDD pad 46.0 mA at 1.25 times peak, because the west side has a single
+supply pair and the north and south pads reached the ring only through the pad ring. Every
+pad connection is sized for 60 mA. A strap is at most 24 um wide, below the 30 um above which
+the kit's layout rules ask for slits in metal (Slt.c), and a pad gets two where the stripes
+leave room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - size
+     - current at 1.25 times peak
+     - density or drop
+   * - pad strap, on TopMetal2, or TopMetal1 for VSS on the north and south sides
+     - 24 um wide, 30 to 60 um long, one or two a pad
+     - 60 mA a pad
+     - 2.5 mA/um (16% of 16 mA/um), at most 2.1 mV
+   * - TopVia2 array, strap to ring and strap to a VSS pad's rail
+     - 60 cuts (24 x 10 um) and 108 cuts (24 x 18 um)
+     - 60 mA
+     - 1.0 mA a cut (10% of 10 mA)
+   * - core ring
+     - 10 um on TopMetal1 and TopMetal2, 2 um apart, 4 um from the core
+     - at most 30 mA each way from a pad
+     - 3.0 mA/um (20% of 15 mA/um)
+   * - stripe pairs
+     - 6 um VDD and VSS stripes 4 um apart, 21 pairs at a 98.39 um pitch, the outer pairs
+       6 um inside the core edges
+     - 172 mA over the core
+     - 3.6 mV (0.0737 x 172 mA x 0.29 ohm/sq, a square fed on four sides)
+   * - followpins
+     - 0.44 um on Metal1
+     - 0.234 mA, the busiest half pitch (49 um) of a rail in route 3
+     - 0.53 mA/um (53% of 1 mA/um)
+   * - via stacks, Metal1 to TopMetal1
+     - 14 cuts a layer under a 6 um stripe
+     - 0.47 mA, both sides of a stripe
+     - 0.034 mA a cut (8% of 0.4 mA)
+
+The sheet resistance of the stripe pairs is that of TopMetal1 (0.021 ohm/sq) and TopMetal2
+(0.0145 ohm/sq) over 6 um in every 98.39 um, 0.34 and 0.24 ohm/sq, whose geometric mean is
+used. The followpins end at the core edge and take current only from the stripes. Tied to the
+ring, as in route 3, they run beside the top metals from the ring into the core and carry its
+current, up to 0.40 mA at 1.25 times peak there. Every TopMetal2 stripe must reach both ring
+sides, and every pad needs a strap to its ring side. The ring's pad connections in OpenROAD
+(``-connect_to_pads``) sat in the filler gaps, stopped 2 um short of the north and south ring
+sides and kept most TopMetal2 stripes off the west and east ones, so the grid script draws
+the pad straps itself, 2 um from every other supply shape.
+
+The kit's I/O documentation rates only the output drivers, at 4, 16 and 30 mA (its drive
+strength simulation, SimOutDriveStrength, sections Sink current and Source current), and
+gives no current for the supply pads. Its cell library datasheets (sg13g2_io Cell Library,
+one a corner, sections SG13G2_IOPADVDD and SG13G2_IOPADVSS) list only area and leakage for
+``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``. In the kit's layout of these pads and of the I/O
+fillers, the ring rails of the abstract are the drawn metal, 18 um wide on Metal3, Metal5 and
+TopMetal1 and 15.8 um on Metal4, unbroken from cell to cell, so the check judges them like any
+wire, across the current. The analysis joins a pad cell's pins without resistance, so the
+pad's own metal between its bond pad and its rails is not judged. The check prints each supply
+pad's current with that note.
+
+Clock tree
+----------
+
+The kit limits every net to a fanout of 8, clock nets too, so the tree's leaves drive 8
+flops at most and a root that the tree builder gives more clusters than that gets one
+more level. The SRAM clock pins are taken off the tree before it is built and hung on
+the register tree beside their capture registers.
+
+A clock gate sits ahead of its whole subtree, so its clock pin is early by the subtree's
+delay and its enable path loses that time. A gate with more than 48 flops is therefore
+cloned before the tree is built, one clone for each compact group of its flops. The tree
+builder does not balance gated subtrees against the ungated flops (the 24 flops of a
+target gate arrived 1.1 ns early), so buffers ahead of each gate bring its group's mean
+arrival to a target. The targets are the ungated flops' mean plus a useful skew of
+0.6 ns for stage 1, 0.7 ns for the restore targets and 0.3 ns for the snapshot entries,
+which load stage 4 straight from its flops.
+Every gate enable comes from the parity check of stage 4 and gains that time, and each
+skew is less than the slack of the paths that the group launches.
 
 Timing budget
 -------------

@@ -13,6 +13,13 @@ stage = "final"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_model.sv"]
 
+# A shift cycle in functional operation loads every clock-gated register in the RTL, while on
+# the final netlist the same cycle shifts the chains, so this run is for the RTL alone
+[[extra_bench]]
+top = "santolina_corr_tb"
+files = ["tb/santolina_corr_tb.sv"]
+plusargs = ["+test=scan"]
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
@@ -60,12 +67,19 @@ reason = "scan flops, their chains and the test_mode gates at both chain ends ar
 name = ["g_engine*.u_macro/A_DOUT*"]
 reason = "the kit's SRAM views give A_DOUT a max capacitance of 6.4e-14 pF, a unit slip for 0.064 pF that no load can meet"
 
-# board side of every pin: a drive of 4, and 0.4 pF, which with the pad's own 0.17 pF
-# stays inside the output pads' 0.66 pF limit at the slow corner
+# The output pads' Liberty limits the pad pin to 0.66 pF (4 mA) or 2.2 pF (16 mA) and
+# 1.2 ns of slew, below any board load, while their delay tables run from 1 to 10 pF.
+# The pad pins are held to the tables' range instead.
+[[timing.macro_pin]]
+name = ["u_pads.u_pad_east_spi_miso/pad", "u_pads.u_pad_south_jtag_tdo/pad", "u_pads.u_pad_east_irq/pad",
+        "u_pads.u_pad_east_fault/pad", "u_pads.u_pad_north_scan_out_*/pad"]
+reason = "a board load of 5 pF, with the pad's own 0.25 pF, lies inside the output pads' delay tables (1 to 10 pF) but over the capacitance and slew limits that their Liberty sets"
+
+# board side of every pin: a drive of 4, and 5 pF for a short trace and one input
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
-load_ff = 400
+load_ff = 5000
 
 [[crossing]]
 scheme = "other"

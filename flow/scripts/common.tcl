@@ -18,7 +18,7 @@ proc read_slow_libs {} {
 proc load_stage {odb} {
   read_db $odb
   read_slow_libs
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_DIR)/scripts/rc.tcl
 }
 
 proc status {text} {
@@ -84,13 +84,15 @@ proc load_corners {odb} {
   read_liberty -corner fast $::env(LIB_FAST)
   read_liberty -corner fast $::env(IO_LIB_FAST)
   read_liberty -corner fast $::env(OUT_DIR)/sram_fast.lib
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_DIR)/scripts/rc.tcl
 }
 
 # scan_en is left free in the flow, so that its tree gets buffered and shift paths repaired
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0.0 -clock clk_core [get_ports scan_en]
+  # the front-end flops shift on clk_core, so their scan enable is not timed to fe_clk
+  set_false_path -from [get_ports scan_en] -to [get_clocks fe_clk]
 }
 
 proc report_stage {stage} {
@@ -169,4 +171,106 @@ proc route_detailed {name} {
   }
   check_antennas -report_file $build/reports/${name}_antennas.rpt
   return $markers
+}
+
+# cells by kind, from their masters and the names that each repair step gives
+proc report_cell_kinds {stage} {
+  set block [ord::get_db_block]
+  set kinds {logic "repair buffers" "gain buffers" "hold buffers" clock tie "fill and antenna" macros}
+  foreach kind $kinds {
+    dict set count $kind 0
+    dict set area $kind 0.0
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set name [$inst getName]
+    if {[$master isBlock] || [$master isPad] || [$master isCover]} {
+      set kind macros
+    } elseif {[string match sg13g2_fill* $master_name] || [string match sg13g2_decap* $master_name] || [string match sg13g2_antenna* $master_name]} {
+      set kind "fill and antenna"
+    } elseif {[string match sg13g2_tie* $master_name]} {
+      set kind tie
+    } elseif {[regexp {^(clkbuf_|clkload|sram_clock_buffer_|clk_split)} $name]} {
+      set kind clock
+    } elseif {[string match hold* $name]} {
+      set kind "hold buffers"
+    } elseif {[string match gain* $name]} {
+      set kind "gain buffers"
+    } elseif {[regexp {^(fanout|wire|load_slew|max_cap|max_length|split|rebuffer|buffer|input|output)[0-9]} $name]} {
+      set kind "repair buffers"
+    } else {
+      set kind logic
+    }
+    dict incr count $kind
+    dict set area $kind [expr {[dict get $area $kind] + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  set report $::env(OUT_DIR)/reports/${stage}_cells.rpt
+  file mkdir [file dirname $report]
+  set handle [open $report w]
+  puts $handle [format "%-18s %8s %12s" kind cells "area (um2)"]
+  set line {}
+  foreach kind $kinds {
+    puts $handle [format "%-18s %8d %12.0f" $kind [dict get $count $kind] [dict get $area $kind]]
+    lappend line "$kind [dict get $count $kind]"
+  }
+  close $handle
+  return [join $line ", "]
+}
+
+# hold buffers by the pin kind that they delay, followed through chains of them
+proc report_hold_buffers {stage} {
+  set kinds [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [$output getNet]]
+    set seen {}
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        if {[string match hold* [$load_inst getName]]} {
+          set next [[$load_inst findITerm X] getNet]
+          if {$next ne "NULL" && [lsearch -exact $seen $next] < 0} {
+            lappend seen $next
+            lappend pending $next
+          }
+          continue
+        }
+        set pin [[$load getMTerm] getName]
+        set master [[$load_inst getMaster] getName]
+        if {[[$load_inst getMaster] isBlock]} {
+          set kind "SRAM $pin"
+        } elseif {[string match *gcp* $master]} {
+          set kind "clock gate $pin"
+        } elseif {[$load_inst findITerm CLK] ne "NULL"} {
+          set kind "register $pin"
+        } else {
+          set kind "logic or pad $pin"
+        }
+        dict lappend kinds $kind [$inst getName]
+      }
+    }
+  }
+  set report $::env(OUT_DIR)/reports/${stage}_hold_buffers.rpt
+  file mkdir [file dirname $report]
+  set handle [open $report w]
+  set line {}
+  foreach kind [lsort [dict keys $kinds]] {
+    set count [llength [lsort -unique [dict get $kinds $kind]]]
+    puts $handle [format "%-24s %6d" $kind $count]
+    lappend line "$kind $count"
+  }
+  close $handle
+  return [join $line ", "]
 }

@@ -15,5 +15,7 @@ status "shift hold repaired: [report_stage cts_shift]"
 
 check_placement -verbose
 check_supplies
+status "cells: [report_cell_kinds cts]"
+status "hold buffers: [report_hold_buffers cts]"
 write_db $build/cts.odb
 status "clock tree written"

@@ -11,9 +11,9 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# parasitics of the routed wires, extracted as sign-off extracts them
+source $::env(FLOW_DIR)/scripts/extract.tcl
+extract_like_signoff $build/eco_parasitics/before
 status "eco: routed [report_stage eco_before]"
 
 # connections and places before the edits
@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 # repairs
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement
@@ -79,8 +80,9 @@ set markers [route_detailed eco]
 check_supplies
 status "eco: $markers router markers"
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_like_signoff $build/eco_parasitics/after
 status "eco: repaired [report_stage eco_after]"
+status "cells: [report_cell_kinds eco]"
 
 write_db $build/eco.odb
 write_def $build/eco.def

@@ -4,7 +4,7 @@ read_kit_lefs
 read_slow_libs
 read_verilog $build/synth.v
 link_design $::env(TOP)
-source $platform/setRC.tcl
+source $::env(FLOW_DIR)/scripts/rc.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -113,12 +113,15 @@ dict for {row names} $pad_order {
   set slot 0
   foreach name $names {
     if {[dict exists $supply_masters $name]} {
+      # each supply pad goes to the side that its instance name gives
+      set side [string tolower [string range $row 3 end]]
       set rest [dict get $supply_pads $name]
-      if {![llength $rest]} {
-        error "more $name pads in the order than in the netlist"
+      set index [lsearch -glob [lmap pad $rest {$pad getName}] "*_${side}_*"]
+      if {$index < 0} {
+        error "no $name pad named for the $side side"
       }
-      set inst [lindex $rest 0]
-      dict set supply_pads $name [lrange $rest 1 end]
+      set inst [lindex $rest $index]
+      dict set supply_pads $name [lreplace $rest $index $index]
     } else {
       set inst [pad_of_port $block $name]
     }
@@ -152,6 +155,28 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pad_cells
+
+# place_bondpad draws each port on the bond pad's TopMetal2, above the top routing layer.
+# Signal ports move to the same square on the pad's Metal5, which it also carries.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
 remove_io_rows
 
 # SRAM bands, south to north E0 to E2

@@ -80,5 +80,7 @@ foreach obstruction $outer_band {
 }
 
 write_guides $build/route.guide
+status "cells: [report_cell_kinds grt]"
+status "hold buffers: [report_hold_buffers grt]"
 write_db $build/grt.odb
 status "global route written"

@@ -13,7 +13,110 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 status "global placement done"
 
+# SRAM read-data registers
+# A_DOUT may carry only 0.064 pF, so each capture register is moved to its pin, just
+# outside the SRAM's halo, and legalized there with the rest.
+set block [ord::get_db_block]
+set halo [expr {round(($::env(MACRO_HALO_UM) + 2.0) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+      set y [expr {[$macro yMin] - $halo}]
+    } else {
+      set y [expr {[$macro yMax] + $halo}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {[$load isInputSignal] && [$register findITerm CLK] ne "NULL"} {
+        $register setLocation $x $y
+        incr moved
+      }
+    }
+  }
+}
+status "$moved SRAM read-data registers moved to their pins"
+
+# clock gate clones
+# A gate sits ahead of its whole subtree, so its clock pin is early by the subtree's
+# delay and its enable path loses that time: 1.65 ns under the 378 flops of a snapshot
+# entry. Each gate with more than CLONE_SINKS flops is cloned, one copy for each
+# compact group of its flops, so every subtree stays short.
+proc split_by_place {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}]
+  set high [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+  return [concat [split_by_place $low $size] [split_by_place $high $size]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match *gcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [split_by_place $sinks $::env(CLONE_SINKS)]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+global_connect
+status "$clones clock gate clones added"
+
 source $::env(FLOW_DIR)/scripts/stitch.tcl
+status "cells before repair: [report_cell_kinds stitched]"
 write_db $build/5_stitched.odb
 status "scan chains stitched"
 
@@ -58,6 +161,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+status "cells: [report_cell_kinds place]"
 write_db $build/placed.odb
 write_def $build/placed.def
 status "placement written"

@@ -17,6 +17,7 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 
+status "cells: [report_cell_kinds route]"
 write_db $build/routed.odb
 write_def $build/routed.def
 status "detailed route written: $markers router markers"

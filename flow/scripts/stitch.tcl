@@ -1,5 +1,8 @@
-# Chains are cut from one serpentine through the placed scan flops, so each chain
-# is a compact region and the six lengths differ by one at most.
+# Chains are cut from serpentines through the placed scan flops, one for each clock
+# root (a clock gate or the ungated clock), so each chain is a compact region and the
+# six lengths differ by one at most. A shift from one gated branch to another sees the
+# skew between them, which cost about 2,200 hold buffers when the chains crossed
+# branches at random.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -19,24 +22,62 @@ proc pad_net {block port pin} {
   error "port $port reaches no pad cell"
 }
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+# the cell that drives a flop's clock, through buffers and inverters
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  return ""
 }
 
 set strip [expr {round(40.0 * $dbu)}]
-set ordered {}
-foreach flop $flops {
-  lassign $flop inst x y
-  set row [expr {$y / $strip}]
-  set along [expr {$row % 2 ? -$x : $x}]
-  lappend ordered [list $row $along $inst]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    dict lappend groups [clock_root $inst] [list $row $along $inst $x $y]
+  }
 }
-set ordered [lsort -integer -index 1 $ordered]
-set ordered [lsort -integer -index 0 $ordered]
+
+# groups follow one another by the serpentine place of their centre
+set group_order {}
+dict for {root members} $groups {
+  set members [lsort -integer -index 1 $members]
+  set members [lsort -integer -index 0 $members]
+  dict set groups $root $members
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 3]
+    incr sum_y [lindex $member 4]
+  }
+  set row [expr {$sum_y / [llength $members] / $strip}]
+  set x [expr {$sum_x / [llength $members]}]
+  lappend group_order [list $row [expr {$row % 2 ? -$x : $x}] $root]
+}
+set group_order [lsort -integer -index 1 $group_order]
+set group_order [lsort -integer -index 0 $group_order]
+set ordered {}
+foreach entry $group_order {
+  lappend ordered {*}[dict get $groups [lindex $entry 2]]
+}
+puts "scan flops in [dict size $groups] clock groups"
 
 set first_stages {}
 set handle [open $::env(OUT_DIR)/synchronizer_first_stages.txt]

@@ -23,7 +23,7 @@ switch $corner {
     read_liberty $build/sram_fast.lib
   }
 }
-read_spef $views/$top.spef
+read_spef $views/${top}_$corner.spef
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]

@@ -8,8 +8,11 @@ read_db $build/final.odb
 read_slow_libs
 write_verilog $views/$top.v
 write_abstract_lef -bloat_occupied_layers $views/$top.lef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $views/$top.spef
+source $::env(FLOW_DIR)/scripts/extract.tcl
+extract_like_signoff $views/parasitics
+foreach corner {slow typical fast} {
+  file copy -force $views/parasitics/$corner.spef $views/${top}_$corner.spef
+}
 status "views: netlist, LEF and SPEF written"
 
 # pinout and bonding list, pads in order along each side

@@ -28,7 +28,13 @@ if {$mode eq "shift"} {
 
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.4 [all_outputs]
+# a short trace and one input, inside the output pads' delay tables (1 to 10 pF)
+set_load 5.0 [all_outputs]
+
+# SRAM read data
+# The kit's SRAM Liberty gives A_DOUT a max capacitance of 6.4e-14 pF, a unit slip for
+# 0.064 pF. The limit is set here, so that these pins are held to it.
+set_max_capacitance 0.064 [get_pins {g_engine*.u_macro/A_DOUT*}]
 
 # front end
 # Every port sits on a pad, so its budget counts from the clock's edge at its own pad, not

@@ -66,8 +66,6 @@ Open, each with its reason in signoff/pending or below:
 - Routing: the port terminals sit on the bond pads' TopMetal2, above the top routing layer.
 - Current density on a Metal1 rail near the west core edge and inside the pad cells.
 - Mutants: 25 of 30 caught against 26 needed; control logic 18 of 20 passes.
-- The engine count: the rule of the first synthesis would pick two engines, and the design
-  keeps three (runs/synthesis.rst).
 - The timing ECO stage (`make eco`) is written but has not run through.
 - RTL assertions that compare with `$past` can fire from a random start state before the
   reset has acted. The sign-off bench starts from a reset and passes, and netlists carry
