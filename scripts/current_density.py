@@ -17,6 +17,11 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BIN_UM = 20.0
 REPORTED = 10
+PAD_CELLS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss"}
+PAD_NOTE = ("the supply pad cells themselves are not judged, because the analysis joins a pad cell's pins without "
+            "resistance, so its metal from the bond pad to its rails carries no segment, and the kit's I/O "
+            "documentation (the sg13g2_io library notes, its cell library datasheets and its drive strength "
+            "simulation) rates only the output drivers and gives no current for sg13g2_IOPadVdd or sg13g2_IOPadVss")
 
 
 def fail(text):
@@ -73,6 +78,57 @@ def bins_of(box, dbu):
 
 def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+# supply pad cells of the net with the bond pad that feeds each, and the side of the core
+def supply_pads(block, net_name):
+    core = block.getCoreArea()
+    bond_pads = []
+    pads = []
+    for iterm in block.findNet(net_name).getITerms():
+        inst = iterm.getInst()
+        box = inst.getBBox()
+        rectangle = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if inst.getMaster().getName().startswith("bondpad"):
+            bond_pads.append(rectangle)
+        elif PAD_CELLS.get(inst.getMaster().getName()) == iterm.getMTerm().getName():
+            side = ("west" if box.xMax() <= core.xMin() else "east" if box.xMin() >= core.xMax()
+                    else "south" if box.yMax() <= core.yMin() else "north")
+            pads.append((inst.getName(), side, rectangle))
+    found = []
+    for name, side, pad in pads:
+        touching = [bond for bond in bond_pads if bond[0] <= pad[2] and pad[0] <= bond[2] and bond[1] <= pad[3] and pad[1] <= bond[3]]
+        if len(touching) != 1:
+            fail(f"pad {name} touches {len(touching)} bond pads of {net_name}")
+        found.append((name, side, touching[0]))
+    return found
+
+
+# The width is taken across the current, at the narrowest point of the segment. A segment
+# that runs through several shapes, such as a pad ring rail through pads and fillers, gets
+# at each point the widest shape there, and a gap without metal gives None.
+def cross_width(boxes, first, second):
+    along = 0 if abs(second[0] - first[0]) >= abs(second[1] - first[1]) else 1
+    across = 1 - along
+    low, high = sorted((first[along], second[along]))
+    side_low, side_high = sorted((first[across], second[across]))
+    near = [box for box in boxes if box[along] <= high and box[along + 2] >= low
+            and box[across] <= side_high and box[across + 2] >= side_low]
+    if low == high:
+        widths = [box[across + 2] - box[across] for box in near]
+        return max(widths) if widths else None
+    edges = {low, high}
+    for box in near:
+        edges.update(edge for edge in (box[along], box[along + 2]) if low < edge < high)
+    edges = sorted(edges)
+    narrowest = None
+    for start, end in zip(edges, edges[1:]):
+        middle = (start + end) / 2
+        widths = [box[across + 2] - box[across] for box in near if box[along] <= middle <= box[along + 2]]
+        if not widths:
+            return None
+        narrowest = max(widths) if narrowest is None else min(narrowest, max(widths))
+    return narrowest
 
 
 def file_shape(shapes, key, box, dbu):
@@ -144,9 +200,12 @@ def main():
 
     worst = {}
     unmatched = []
+    pad_currents = []
     for path in files:
         net_name = os.path.basename(path)[:-len(".current.csv")]
         wires, vias = read_shapes(block, net_name)
+        pads = supply_pads(block, net_name)
+        fed = [0.0] * len(pads)
         segments = []
         with open(path) as stream:
             rows = csv.reader(stream)
@@ -162,8 +221,12 @@ def main():
                 if len(row) != 7:
                     fail(f"{path}:{number}: not a segment: {','.join(row)}")
                 segments.append((number, row[0], first, row[3], second, milliamperes))
+                for index, (name, side, bond) in enumerate(pads):
+                    if inside(first, bond) != inside(second, bond):
+                        fed[index] += milliamperes
         if not segments:
             fail(f"{path} holds no segment")
+        pad_currents += [(net_name, name, side, current) for (name, side, bond), current in zip(pads, fed)]
 
         # the solver may split a via array into several segments, so each via's cuts are
         # shared among the segments that pass through it
@@ -172,24 +235,13 @@ def main():
             key = (first[0] // step, first[1] // step)
             where = f"{net_name} {layer} ({first[0] / dbu:g}, {first[1] / dbu:g})"
             if layer == other:
-                shapes = wires.get((layer, key), []) + wires.get((layer, (second[0] // step, second[1] // step)), [])
-                both = [box for box in shapes if inside(first, box) and inside(second, box)]
-                if first[0] == second[0] and first[1] != second[1]:
-                    widths = [box[2] - box[0] for box in both]
-                elif first[1] == second[1] and first[0] != second[0]:
-                    widths = [box[3] - box[1] for box in both]
-                else:
-                    widths = [min(box[2] - box[0], box[3] - box[1]) for box in both]
-                # inside a pin made of several rectangles the two ends can lie in different
-                # ones, and the narrowest of those is taken
-                if not widths:
-                    ends = [box for box in shapes if inside(first, box) or inside(second, box)]
-                    if any(inside(first, box) for box in ends) and any(inside(second, box) for box in ends):
-                        widths = [min(min(box[2] - box[0], box[3] - box[1]) for box in ends)]
-                if not widths:
+                span = (min(first[0], second[0]), min(first[1], second[1]), max(first[0], second[0]), max(first[1], second[1]))
+                shapes = {id(box): box for place in bins_of(span, dbu) for box in wires.get((layer, place), [])}
+                width = cross_width(shapes.values(), first, second)
+                if width is None:
                     unmatched.append(f"{where} to ({second[0] / dbu:g}, {second[1] / dbu:g}): no wire or pin")
                     continue
-                width = max(widths) / dbu
+                width /= dbu
                 matched.append((layer, milliamperes / width, "mA/um", width, f"{width:g} um wide", where))
             else:
                 # the solver joins the nearest nodes of the two layers, which need not lie on the via
@@ -224,6 +276,9 @@ def main():
         ratio, density, unit, detail, where = worst[layer]
         verdict = "" if ratio <= SHARE else "  over"
         print(f"{layer:<10} {100 * ratio:7.1f}%  {density:8.4f} {unit}, {detail}, {where}{verdict}")
+    for net_name, name, side, current in pad_currents:
+        print(f"pad {name} ({net_name}, {side} side) {current:.1f} mA")
+    print(f"note: {PAD_NOTE}")
     if unmatched:
         for text in unmatched[:REPORTED]:
             print(f"unmatched: {text}")
