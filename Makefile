@@ -100,8 +100,8 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl $(SDC)
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco.log $(FLOW_DIR)/scripts/eco.tcl
 
-# GDS: the routed DEF with the cells' layouts, then the seal ring, the front-end fill
-# and the kit's metal fill, all in the top cell
+# GDS: the routed DEF with the cells' layouts, then the seal ring, the front-end fill,
+# the project's Metal1 to Metal5 fill and the kit's top-metal fill, all in the top cell
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
@@ -109,7 +109,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io
 SEAL_MARGIN_UM := 45
 
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/scripts/fill.py
+$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/scripts/fill.py $(FLOW_DIR)/scripts/metal_fill.py
 	mkdir -p $(BUILD)/gds
 	klayout -zz -r $(FLOW_DIR)/scripts/stream.py -rd def_file=$(BUILD)/final.def \
 		-rd gds_file=$(BUILD)/gds/streamed.gds -rd gds_files="$(CELL_GDS)" > $(BUILD)/gds/stream.log 2>&1
@@ -118,8 +118,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)
 	klayout -zz -r $(FLOW_DIR)/scripts/fill.py -rd input_file=$(BUILD)/gds/sealed.gds \
 		-rd output_file=$(BUILD)/gds/front_end_fill.gds -rd seal_margin=$(SEAL_MARGIN_UM) \
 		-rd keepout_file=$(BUILD)/keepout.txt | tee $(BUILD)/gds/fill.log
-	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ \
-		$(BUILD)/gds/front_end_fill.gds > $(BUILD)/gds/metal_fill.log 2>&1
+	klayout -zz -r $(FLOW_DIR)/scripts/metal_fill.py -rd input_file=$(BUILD)/gds/front_end_fill.gds \
+		-rd output_file=$(BUILD)/gds/metal_fill.gds -rd seal_margin=$(SEAL_MARGIN_UM) \
+		-rd keepout_file=$(BUILD)/keepout.txt -rd threads=$(THREADS) | tee $(BUILD)/gds/metal_fill.log
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(abspath $@) -rd no_activ -rd no_metal \
+		$(BUILD)/gds/metal_fill.gds > $(BUILD)/gds/top_metal_fill.log 2>&1
 
 # routed layout without the grid and the fill cells
 routed-image: $(BUILD)/routed.png
@@ -132,7 +135,7 @@ DIE_UM = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(BUILD)/final.def)
 VIEWS := $(BUILD)/views
 views: $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/pinout.csv $(foreach corner,slow typical fast,$(VIEWS)/$(TOP)_$(corner).lib) $(BUILD)/final.gds
 $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/pinout.csv &: $(BUILD)/final.odb $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/extract.tcl
-	$(OPENROAD) -log $(BUILD)/views.log $(FLOW_DIR)/scripts/views.tcl
+	PINOUT=doc/pinout.csv $(OPENROAD) -log $(BUILD)/views.log $(FLOW_DIR)/scripts/views.tcl
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_slow.spef $(BUILD)/sram_fast.lib $(COMMON) $(FLOW_DIR)/scripts/timing_model.tcl $(SDC)
 	CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log $(FLOW_DIR)/scripts/timing_model.tcl
 

@@ -44,6 +44,82 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -skip_buffering -skip_buffer_removal
+
+# Useful skew for what sizing leaves: a register or clock gate that still misses setup
+# gets buffers ahead of its clock pin, where the paths that it launches have the slack
+# to give. Hold is repaired afterwards.
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set step 0.12
+set skewed 0
+set skew_index 0
+
+# the flops below a clock gate, through the buffers of its subtree
+proc gated_flops {gate} {
+  set flops {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {[$load findITerm CLK] ne "NULL"} {
+        lappend flops $load
+      }
+    }
+  }
+  return $flops
+}
+
+# path ends are gathered first, because the next search frees them
+set failing {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  lappend failing [list [sta::sta_to_db_inst [[$path pin] instance]] [sta::time_sta_ui [$path slack]]]
+}
+foreach entry $failing {
+  lassign $entry inst slack
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    set launchers [gated_flops $inst]
+  } else {
+    set launchers [list $inst]
+  }
+  set pins {}
+  foreach launcher $launchers {
+    lappend pins {*}[get_pins [$launcher getName]/CLK]
+  }
+  set launched [find_timing_paths -path_delay max -from $pins -group_path_count 1]
+  set spare [expr {[llength $launched] ? [sta::time_sta_ui [[lindex $launched 0] slack]] - 0.1 : 1.0}]
+  set count [expr {int(ceil((0.03 - $slack) / $step))}]
+  if {$count * $step > $spare} {
+    set count [expr {int($spare / $step)}]
+  }
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    set net [$clock getNet]
+    set cell [odb::dbInst_create $block $master clkbuf_skew_$skew_index]
+    set branch [odb::dbNet_create $block clk_skew_$skew_index]
+    $branch setSigType CLOCK
+    [$cell findITerm A] connect $net
+    $clock disconnect
+    $clock connect $branch
+    [$cell findITerm X] connect $branch
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    incr skew_index
+  }
+  if {$count > 0} {
+    incr skewed
+  }
+}
+status "eco: $skewed registers and gates clocked later through $skew_index buffers"
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement
 global_route -end_incremental
