@@ -78,7 +78,9 @@ proc gated_flops {gate} {
 # path ends are gathered first, because the next search frees them
 set failing {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-  lappend failing [list [sta::sta_to_db_inst [[$path pin] instance]] [sta::time_sta_ui [$path slack]]]
+  if {![[$path pin] is_top_level_port]} {
+    lappend failing [list [sta::sta_to_db_inst [[$path pin] instance]] [sta::time_sta_ui [$path slack]]]
+  }
 }
 foreach entry $failing {
   lassign $entry inst slack
