@@ -21,7 +21,7 @@ export OUT_DIR = $(BUILD)
 COMMON  := $(FLOW_DIR)/Makefile.inc $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/scripts/rc.tcl
 SDC     := $(wildcard $(FLOW_DIR)/sdc/*.sdc)
 
-.PHONY: all flow synth floorplan scan pdn place report image check-floorplan early clean cts grt route eco gds views routed-image
+.PHONY: all flow synth floorplan scan pdn place report image check-floorplan early clean cts grt route eco gds views routed-image signoff
 .DELETE_ON_ERROR:
 
 all: flow gds views
@@ -91,9 +91,10 @@ route: $(BUILD)/routed.odb
 $(BUILD)/routed.odb: $(BUILD)/grt.odb $(COMMON) $(FLOW_DIR)/scripts/route.tcl
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/route.log $(FLOW_DIR)/scripts/route.tcl
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb
-	cp $(BUILD)/eco.odb $@
-	cp $(BUILD)/eco.def $(BUILD)/final.def
+# The routed database is the final one while the timing ECO below does not route through.
+$(BUILD)/final.odb: $(BUILD)/routed.odb
+	cp $(BUILD)/routed.odb $@
+	cp $(BUILD)/routed.def $(BUILD)/final.def
 
 # timing repair on the routed database, rerouting only the nets it touched
 eco: $(BUILD)/eco.odb
@@ -138,6 +139,11 @@ $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/pinout.csv &: $(BUILD)/final.odb $(COMMON) $(
 	PINOUT=doc/pinout.csv $(OPENROAD) -log $(BUILD)/views.log $(FLOW_DIR)/scripts/views.tcl
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_slow.spef $(BUILD)/sram_fast.lib $(COMMON) $(FLOW_DIR)/scripts/timing_model.tcl $(SDC)
 	CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log $(FLOW_DIR)/scripts/timing_model.tcl
+
+# the release: every result from committed files, the sign-off and the project's own checks
+signoff: $(BUILD)/final.gds views
+	signoff run signoff/santolina_corr.toml -j $(THREADS)
+	$(MAKE) own-checks
 
 early: $(BUILD)/placed.odb
 	signoff run signoff/santolina_corr.toml --early $(BUILD)/placed.odb --out build/flow-early

@@ -7,6 +7,7 @@ set_dont_use $::env(DONT_USE)
 # an input delay that has a reference pin.
 set ::clock_tree_built 1
 read_mode_sdc shift
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement

@@ -36,7 +36,7 @@ foreach net [$block getNets] {
 }
 set places_before [dict create]
 foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
 # repairs
@@ -122,11 +122,51 @@ foreach entry $failing {
 }
 status "eco: $skewed registers and gates clocked later through $skew_index buffers"
 
+# Shift hold at the ports: the chain inputs and the front-end capture flops take their
+# data at the pin while clk_core reaches them about 4 ns later (3.2 ns short on route 4).
+# Shift is not timed in this session, so each gets a line of delay cells, 4.2 ns at the
+# slow corner and 1.9 ns at the fast one, against 16 ns of input budget in shift and
+# 17.7 ns of setup slack from fe_data in func.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delayed {}
+foreach net [$block getNets] {
+  if {[string match scan_in_core_* [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend delayed $iterm
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_fifo.captured* [$inst getName]]} {
+    lappend delayed [$inst findITerm D]
+  }
+}
+set delay_index 0
+foreach iterm $delayed {
+  set inst [$iterm getInst]
+  for {set stage 0} {$stage < 7} {incr stage} {
+    set net [$iterm getNet]
+    set cell [odb::dbInst_create $block $delay_master shift_hold_$delay_index]
+    set branch [odb::dbNet_create $block shift_hold_net_$delay_index]
+    [$cell findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $branch
+    [$cell findITerm X] connect $branch
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    incr delay_index
+  }
+}
+status "eco: [llength $delayed] shift-hold endpoints delayed through $delay_index cells"
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement
 global_route -end_incremental
 
-# nets whose pins changed or moved lose their wires and are routed again
+# nets whose pins changed, moved or were resized lose their wires and are routed again,
+# because a wire kept on a resized cell ends off its new pins (DRT-1010)
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
@@ -139,10 +179,23 @@ foreach net [$block getNets] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne $place} {
       dict set touched $name 1
       break
+    }
+  }
+}
+# The router's jogs to the off-grid pins of the SRAMs and pad cells are not orthogonal,
+# and detailed_route stops on them when it reads them back (DRT-1010), so the nets of
+# those pins are routed again too.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] 1
+      }
     }
   }
 }
