@@ -70,3 +70,12 @@ corner in ``func`` unless the row says otherwise.
      - 0 (global route)
      - 0 router markers, no antenna violation, LVS clean; DRC 780 NW.b1, 13,439 GFil.j, Metal2 density
      - 2.63 mm2 with SRAMs after global-route repair, 66%
+   * - route 4 (closure.rst)
+     - 2c41005, RTL 0ed644e
+     - routed, sealed and filled GDS; full sign-off run; ECO stopped in detailed route
+     - -0.489 (sign-off, slow)
+     - -2.7
+     - -0.017 (func, fast); -3.16 (shift)
+     - 0 (global route)
+     - 0 router markers, LVS clean; DRC 2 TM2.b, 780 NW.b1
+     - 1.82 mm2 of cells, 62% after placement

@@ -11,65 +11,65 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 
 ![routed design](runs/routed.png)
 
-The picture is the routed design of route 3 (runs/signoff.rst): three engine bands with
-their SRAMs, the middle channel, and the empty keep-out at the north-east corner. Power
-straps and fill cells are left out.
+The picture is route 4 (runs/closure.rst), the database signed off last: three engine
+bands with their SRAMs, the middle channel and the empty keep-out at the north-east corner.
+Power straps and fill cells are left out.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen as it stands in rtl/ (last changed in 2c05076). Later RTL changes need a
-reason from a report, a review finding or a failing test. Synthesis of the frozen RTL gives
-1,222,188 um2 of standard cells (67,386 logic cells, 797 ties, 15,395 flops), which with
-the nine SRAMs' 838,625 um2 at 52% sets a core of 1,995.84 um square and a die of
-2,704 um square (derivation in doc/plan.rst, Floorplan).
+The RTL was frozen at 2c05076. One change followed, because the sign-off report of route 3
+called for it: the dump unit's restore control keeps a one-hot copy of its state, so that
+every datapath enable is one flop and one gate from its loads (0ed644e, which also makes
+the RTL assertions wait for a first reset). The bench, coverage, mutants, equivalence and
+the rtl check pass on it. Its synthesis gives 1,223,930 um2 of standard cells (67,503 logic
+cells, 797 ties, 15,428 flops), within 0.2% of the frozen outline's figure, so the outline
+stays: a core of 1,995.84 um square and a die of 2,704 um square (doc/plan.rst, Floorplan).
 
 ## Targets and results
 
-Figures are from the run named in each row. Nothing is signed off yet.
+Figures are from the run named in each row. Route 4 is the layout built from the scripts of
+2c41005 on the RTL of 0ed644e, without the timing ECO, and signed off with
+`signoff run signoff/santolina_corr.toml -j 10 --record`. The run ends `SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: drc; open: slack, clocks, electrical` (174.4 mW on the peak workload).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, slow corner (func, bist) | 0 ns | -2.04 ns, 955 endpoints (func, bist) | route 3, sign-off |
-| hold slack, every corner and mode | 0 ns | -0.38 ns (func, bist), -3.12 ns (shift), at the ports | route 3, sign-off |
+| setup slack, slow corner (func, bist) | 0 ns | -0.489 ns, 25 of 32,280 endpoints (route 3: -2.04 ns, 955) | route 4, sign-off |
+| hold slack, every corner and mode | 0 ns | -0.017 ns at one SRAM BIST pin (func, bist, fast); -3.16 ns at 14 port endpoints in shift | route 4, sign-off |
+| electrical | Liberty and SDC limits | 33 SRAM A_DIN pins over the slew limit; capacitance and fanout pass | route 4, sign-off |
+| clock-pin slew, typical corner | 150 ps | 281.6 ps at three pins | route 4, sign-off |
 | dropped samples at peak load | 0 | 0 | bench `test=workload` |
-| logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,386 | synthesis of the frozen RTL |
-| scan chains | six, balanced | 2,552 to 2,553 flops, shift simulation passes | route 3, `make scan-shift` |
-| utilization | 52% at the floorplan | 51.7% at the floorplan, 66% after global-route repair after routing | route 3 |
-| static IR drop at peak | 1.6% a rail | 0.95% (11.5 mV) at 165.4 mW | route 3, sign-off |
-| current density at 1.25 x peak | 70% of the LEF's DC limit | fails: 157% on Metal3 to Metal5 in a pad cell, 110.9% on a Metal1 rail | route 3, `make current-density` |
-| March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts | route 3, `make gl-mbist` |
-| line and branch coverage | 90% each | 98.9%, 97.5% | sign-off coverage check |
-| mutants caught | 26 of 30 | 25 of 30 (control 18 of 20) | sign-off mutants check |
-| DRC, LVS | no marker | LVS clean; DRC: 13,439 GFil.j in the front-end fill, Metal2 density 32.2% against 35%, and 780 NW.b1 at the SRAM seams (a black-box artefact of sign-off, clean in `make sram-seam`) | route 3, sign-off |
+| logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,503 | synthesis of 0ed644e |
+| scan chains | six, balanced | 2,557 to 2,558 flops, shift simulation passes | route 4, `make scan-shift` |
+| static IR drop at peak | 1.6% a rail | 0.67% on VDD (8.0 mV), 0.72% on VSS (8.7 mV), at 174 mW | route 4, sign-off |
+| current density at 1.25 x peak | 70% of the LEF's DC limit | 68.0% (Metal1 rail at (2137.9, 873.2) um); vias at most 16.7%; supply pads 24 to 38 mA | route 4, `make current-density` |
+| March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts | route 4, `make gl-mbist` |
+| four-state reset simulation | no unknown control output | passes | synthesis of 0ed644e, `make four-state` |
+| line and branch coverage | 90% each | 98.9%, 97.5% | route 4, sign-off |
+| mutants caught | 26 of 30 | 27 of 30 with the RTL-only scan run, 25 of 30 by the design's own bench (control 16 of 20) | route 4, sign-off |
+| DRC, LVS | no marker | LVS clean (24 of 24); DRC: 2 TM2.b at two pad straps of the new grid, and 780 NW.b1 at the SRAM seams (a black-box artefact of sign-off, clean in `make sram-seam`); GFil.j, Metal2 density and the local density windows are clean | route 4, sign-off |
 
 ## Status
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
-(doc/design_review.rst), the full RTL at three engines, the reference model, the bench with
-nine runs that pass on the RTL and, under sign-off's gatesim check, on the synthesized and
-the routed netlists. The flow runs from RTL to a routed, sealed and filled GDS with no
-router marker and no antenna violation, and a full sign-off run has been made on it
-(runs/signoff.rst). Every failing item is listed with its figure and cause in
-signoff/pending.
+(doc/design_review.rst), the integration notes (doc/integration.rst), the full RTL at three
+engines, the reference model and the bench, which passes on the RTL and, under sign-off's
+gatesim check, on the synthesized and the routed netlists. The flow runs from RTL to a
+routed, sealed and filled GDS, and its post-route timing is sign-off's own extraction
+(runs/parasitics.rst). Every failing item of the last sign-off is listed with its figure and
+cause in signoff/pending.
 
 Open, each with its reason in signoff/pending or below:
 
-- Timing: setup misses by 2.04 ns at the slow corner because the flow's parasitics are far
-  below sign-off's and gain buffering spreads mid-fanout nets; hold misses at the ports
-  because the layout was repaired against budgets from the mean clock arrival, which the
-  constraints have since replaced with pin timing (runs/signoff.rst).
-- Electrical: the SPI and JTAG output pads' slew into the board load, SRAM read-data load,
-  and the front-end clock root's fanout.
-- DRC: GatPoly end caps in the project's front-end fill, Metal2 density under its minimum
-  after the kit's filler, and NW.b1 at the SRAM seams, which sign-off's black-box reading
-  of the SRAM causes.
-- Routing: the port terminals sit on the bond pads' TopMetal2, above the top routing layer.
-- Current density on a Metal1 rail near the west core edge and inside the pad cells.
-- Mutants: 25 of 30 caught against 26 needed; control logic 18 of 20 passes.
-- The timing ECO stage (`make eco`) is written but has not run through.
-- RTL assertions that compare with `$past` can fire from a random start state before the
-  reset has acted. The sign-off bench starts from a reset and passes, and netlists carry
-  no assertions.
+- Timing: 25 setup endpoints (the error-injection address decode into stage 1, -0.49 ns)
+  and the shift hold at the ports, which the clock-tree stage repaired with ideal clocks
+  (fixed in 2c63598, not yet in a routed database).
+- The timing ECO (`make eco`) does not route through: it stopped first on DRT-1010 at the
+  router's own jogs to SRAM and pad pins, and after that fix left 1.6 million markers in its
+  first pass. Route 4's final database is therefore the routed one.
+- DRC: two TopMetal2 spacing markers where the new pad straps meet other supply shapes.
+- At a release only the design's own bench counts for mutants: it catches 25 of 30, and the
+  clock gates' scan enables are caught by an RTL-only run (`test=scan`), because on the
+  final netlist `scan_en` shifts the chains.
 
 ## Building and testing
 
@@ -82,7 +82,8 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into build/santolina_corr |
 | `make route gds views` | clock tree, global and detailed route with antenna repair, the sealed and filled GDS, and the hand-off views (netlist, LEF, SPEF, Liberty a corner, SDC, pinout and bonding list) |
-| `make eco` | timing repair on the routed database into eco.odb (written, not yet run through) |
+| `make eco` | timing repair on the routed database into eco.odb (written; it does not route through yet) |
+| `make signoff` | the release: every result from committed files, `signoff run` and the project's own checks |
 | `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (about an hour at eight cores) |
 | `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR analysis, and the kit's DRC on two full SRAM layouts at the floorplan's seam |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
@@ -104,5 +105,5 @@ are left floating (the `tool:` row in signoff/pending).
 | flow | Yosys and OpenROAD scripts, one a stage, settings and SDC by mode |
 | signoff | the sign-off configuration, the locked limits and the pending list |
 | scripts | the floorplan check and the CI target |
-| doc | plan, interface and design review |
+| doc | plan, interface, design review, integration notes and the generated pinout |
 | runs | the runs table, run records and pictures |
