@@ -57,7 +57,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(COMMON) $(FLOW_DIR)/scripts/scan
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(COMMON) $(FLOW_DIR)/scripts/pdn.tcl
 	$(OPENROAD) -log $(BUILD)/pdn.log $(FLOW_DIR)/scripts/pdn.tcl
 
-$(BUILD)/placed.odb: $(BUILD)/4_pdn.odb $(COMMON) $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/stitch.tcl $(SDC)
+$(BUILD)/placed.odb: $(BUILD)/4_pdn.odb $(COMMON) $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/stitch.tcl $(FLOW_DIR)/scripts/walls.tcl $(SDC)
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/place.log $(FLOW_DIR)/scripts/place.tcl
 
 MODES := func bist shift
@@ -134,11 +134,15 @@ $(BUILD)/routed.png: $(BUILD)/final.odb $(FLOW_DIR)/scripts/route_image.tcl
 DIE_UM = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(BUILD)/final.def)
 
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/pinout.csv $(foreach corner,slow typical fast,$(VIEWS)/$(TOP)_$(corner).lib) $(BUILD)/final.gds
+views: $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/pinout.csv $(foreach corner,slow typical fast,$(VIEWS)/$(TOP)_$(corner).lib) \
+		$(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc) $(BUILD)/final.gds
 $(VIEWS)/$(TOP)_slow.spef $(VIEWS)/pinout.csv &: $(BUILD)/final.odb $(COMMON) $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/extract.tcl
 	PINOUT=doc/pinout.csv $(OPENROAD) -log $(BUILD)/views.log $(FLOW_DIR)/scripts/views.tcl
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_slow.spef $(BUILD)/sram_fast.lib $(COMMON) $(FLOW_DIR)/scripts/timing_model.tcl $(SDC)
 	CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log $(FLOW_DIR)/scripts/timing_model.tcl
+$(VIEWS)/$(TOP)_%.sdc: $(BUILD)/final.odb $(COMMON) $(FLOW_DIR)/scripts/mode_sdc.tcl $(SDC)
+	mkdir -p $(VIEWS)
+	MODE=$* $(OPENROAD) -log $(BUILD)/views_sdc_$*.log $(FLOW_DIR)/scripts/mode_sdc.tcl
 
 # the release: every result from committed files, the sign-off and the project's own checks
 signoff: $(BUILD)/final.gds views

@@ -274,3 +274,98 @@ proc report_hold_buffers {stage} {
   close $handle
   return [join $line ", "]
 }
+
+# Useful skew for what sizing leaves: a register or clock gate that still misses setup
+# gets buffers ahead of its clock pin, where the paths that it launches have the slack
+# to give. Hold is repaired afterwards.
+proc gated_flops {gate} {
+  set flops {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {[$load findITerm CLK] ne "NULL"} {
+        lappend flops $load
+      }
+    }
+  }
+  return $flops
+}
+
+proc skew_failing_endpoints {block prefix} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set step 0.12
+  set skewed 0
+  set index 0
+
+  # path ends are gathered first, because the next search frees them
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    if {![[$path pin] is_top_level_port]} {
+      lappend failing [list [sta::sta_to_db_inst [[$path pin] instance]] [sta::time_sta_ui [$path slack]]]
+    }
+  }
+  foreach entry $failing {
+    lassign $entry inst slack
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set launchers [gated_flops $inst]
+    } else {
+      set launchers [list $inst]
+    }
+    set pins {}
+    foreach launcher $launchers {
+      lappend pins {*}[get_pins [$launcher getName]/CLK]
+    }
+    set launched [find_timing_paths -path_delay max -from $pins -group_path_count 1]
+    set spare [expr {[llength $launched] ? [sta::time_sta_ui [[lindex $launched 0] slack]] - 0.1 : 1.0}]
+    set count [expr {int(ceil((0.03 - $slack) / $step))}]
+    if {$count * $step > $spare} {
+      set count [expr {int($spare / $step)}]
+    }
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      set net [$clock getNet]
+      set cell [odb::dbInst_create $block $master ${prefix}_$index]
+      set branch [odb::dbNet_create $block ${prefix}_net_$index]
+      $branch setSigType CLOCK
+      [$cell findITerm A] connect $net
+      $clock disconnect
+      $clock connect $branch
+      [$cell findITerm X] connect $branch
+      $cell setLocation {*}[$inst getLocation]
+      $cell setPlacementStatus PLACED
+      incr index
+    }
+    if {$count > 0} {
+      incr skewed
+    }
+  }
+  return [list $skewed $index]
+}
+
+# obstructions over the band between the pad ring and the die edge, on every routing layer
+proc close_outer_band {block} {
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set band [expr {round($::env(PAD_RING_OFFSET_UM) * [$tech getDbUnitsPerMicron])}]
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+  set obstructions {}
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    foreach box [list [list 0 0 $x1 $band] [list 0 [expr {$y1 - $band}] $x1 $y1] \
+        [list 0 0 $band $y1] [list [expr {$x1 - $band}] 0 $x1 $y1]] {
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+    }
+  }
+  return $obstructions
+}

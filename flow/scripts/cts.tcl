@@ -173,6 +173,47 @@ proc compare_x {left right} {
 }
 
 split_wide_clock_nets $block 8
+
+# The tree builder hangs a few sinks on inner tree nets beside the next level's buffers,
+# one of them 360 um from its driver at 282 ps of slew (route 4). Those sinks get a
+# leaf buffer of their own beside the driver.
+proc buffer_inner_sinks {block} {
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[driver_of_inst $inst] getNet]
+    set sinks {}
+    set buffers 0
+    foreach load [input_loads $net] {
+      set sink [$load getInst]
+      if {[string match sg13g2_buf* [[$sink getMaster] getName]]} {
+        incr buffers
+      } elseif {[$sink findITerm GCLK] eq "NULL" && ![[$sink getMaster] isBlock]} {
+        lappend sinks $load
+      }
+    }
+    if {!$buffers || ![llength $sinks]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_sink_$index]
+    set branch [odb::dbNet_create $block clk_sink_$index]
+    $branch setSigType CLOCK
+    foreach load $sinks {
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+puts "[buffer_inner_sinks $block] inner tree nets give their sinks a leaf buffer"
 global_connect
 
 set_propagated_clock [all_clocks]
@@ -327,6 +368,10 @@ if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffering
 }
+lassign [skew_failing_endpoints $block clkbuf_skew] skewed skew_buffers
+detailed_placement
+estimate_parasitics -placement
+status "useful skew: $skewed registers and gates clocked later through $skew_buffers buffers: [report_stage cts_skewed]"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement
 estimate_parasitics -placement

@@ -18,18 +18,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # detour around the SRAM walls, crossing the pads to reach it. It is closed for global
 # routing and opened again afterwards, so that the database keeps no such obstruction.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set die [$block getDieArea]
-set band [expr {round($::env(PAD_RING_OFFSET_UM) * [$tech getDbUnitsPerMicron])}]
-set x1 [$die xMax]
-set y1 [$die yMax]
-set outer_band {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  foreach box [list [list 0 0 $x1 $band] [list 0 [expr {$y1 - $band}] $x1 $y1] \
-      [list 0 0 $band $y1] [list [expr {$x1 - $band}] 0 $x1 $y1]] {
-    lappend outer_band [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
-  }
-}
+set outer_band [close_outer_band $block]
 
 # A few overflows are left to the detailed router, and the status line counts them.
 file delete $build/reports/congestion.rpt

@@ -144,9 +144,16 @@ foreach inst [$block getInsts] {
     set strap_layer $top_metal2
   }
 
-  # the pad's rail nearest the core, and the ring side between pad and core
+  # the pad's rail nearest the core, and the ring side between pad and core. A VDD strap
+  # stops at the pad's TopMetal2 pin, because the pad's drawn TopMetal2 behind the pin has
+  # notches that a strap across it leaves under the 2 um spacing (TM2.b).
+  if {$master eq "sg13g2_IOPadVdd"} {
+    set rail_layer $top_metal2
+  } else {
+    set rail_layer $top_metal1
+  }
   set rail {}
-  foreach box [pin_boxes $iterm $top_metal1] {
+  foreach box [pin_boxes $iterm $rail_layer] {
     lassign $box x0 y0 x1 y1
     set edge [dict get [list west $x1 east [expr {-$x0}] south $y1 north [expr {-$y0}]] $side]
     if {$rail eq "" || $edge > $rail_edge} {
@@ -168,7 +175,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$rail eq "" || $ring eq ""} {
-    error "[$inst getName]: no TopMetal1 rail or no [$net getName] ring on the $side side"
+    error "[$inst getName]: no [$rail_layer getName] rail or no [$net getName] ring on the $side side"
   }
 
   # across the row: from the rail's far edge to the ring's core-side edge

@@ -120,6 +120,10 @@ status "cells before repair: [report_cell_kinds stitched]"
 write_db $build/5_stitched.odb
 status "scan chains stitched"
 
+source $::env(FLOW_DIR)/scripts/walls.tcl
+lassign [buffer_wall_crossings $block sg13g2_buf_4 15.0] crossing_nets wall_buffers walls
+status "$crossing_nets nets cross an SRAM wall away from its gap, $wall_buffers buffers placed in the gaps"
+
 # one tie cell for each load, placed beside it
 foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]

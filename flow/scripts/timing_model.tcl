@@ -29,7 +29,4 @@ read_mode_sdc func
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
-if {$corner eq "slow"} {
-  write_sdc -no_timestamp $views/$top.sdc
-}
 status "views: $corner Liberty written, setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
