@@ -79,3 +79,12 @@ corner in ``func`` unless the row says otherwise.
      - 0 (global route)
      - 0 router markers, LVS clean; DRC 2 TM2.b, 780 NW.b1
      - 1.82 mm2 of cells, 62% after placement
+   * - route 4 with the ECO (eco4.rst)
+     - f04fbb8 on route 4's database
+     - ECO with every net routed again
+     - -2.169 (flow's sign-off extraction, slow)
+     - -1870.6
+     - 0.020 (func, fast)
+     - 
+     - 0 router markers; not streamed or signed off
+     - 4,796 clock cells, 2,796 hold buffers

@@ -1,0 +1,75 @@
+Route 4: causes of the remaining misses, and the ECO routed through
+===================================================================
+
+Route 4's database (runs/closure.rst) was read again for the causes of its sign-off
+misses, and the timing ECO was run on it with every net routed again. The flow changes that
+follow from the causes are in f04fbb8. Their first run (route 5) had not reached routing when
+this record was written, so no figure here comes from it.
+
+Causes
+------
+
+SRAM write-data slew (33 ``A_DIN`` pins, up to 4.4 ns). The code memories' write data is one
+net for all three engines. In route 4 the net of ``A_DIN[25]`` ran from a buffer in the
+middle band to the top edge of E2's code SRAM and the bottom edge of E0's. The SRAM rows at
+y 901 to 1140 um and 1566 to 1805 um are walls with one gap (x 1138.7 to 1565.6 um), so the
+router took the wire round through the gap twice. Sign-off's parasitics for that net:
+
+.. code-block:: text
+
+   *D_NET net18887 0.983963          (pF; 5131 ohm over 120 segments)
+   g_engine[2].u_engine.u_code_data.u_macro/A_DIN[25]  0.595200  4.403643  -3.808443 (VIOLATED)
+
+Placement and ``repair_design`` estimate the net as if it ran straight over the macros, and
+the global-route stage already read 4.82 ns at that pin without being able to buffer it.
+231 nets cross a wall with both ends away from the gap. The flow now gives each such group of
+loads a buffer in the gap's mouth (``flow/scripts/walls.tcl``, doc/plan.rst, SRAM walls).
+
+TopMetal2 spacing (2 TM2.b). Both markers lie 0.645 um from a VDD pad strap, inside the
+pad cell: the strap crossed the pad from its TopMetal1 rail, over the pad's own TopMetal2,
+whose outline has notches. A VDD strap only has to meet the pad's TopMetal2 pin, so it now
+starts there (``flow/scripts/pdn.tcl``).
+
+Clock-pin slew (3 pins, 281.6 ps). The tree builder left 39 sinks on inner tree nets, beside
+the next level's buffers, one of them 360 um from its driver. Each such sink now gets a leaf
+buffer of its own beside the driver (``flow/scripts/cts.tcl``).
+
+Setup (25 endpoints, -0.489 ns). The worst path, ``bus_address_held`` into ``u_loop.flip28``
+inside engine 1, starts with a hold buffer of 0.63 ns on the launching flop's only output,
+ahead of twelve stages of decode. The useful-skew step of the ECO is now also run at the tree
+stage, before hold repair, so that the capture registers are clocked later while the hold
+buffers are still to be placed.
+
+ECO with every net routed again
+-------------------------------
+
+``make eco`` on route 4's routed database (5 threads, 97 minutes, beside other runs). Keeping the wires of
+untouched nets had failed twice (DRT-1010, then 1.6 million markers). With every signal and
+clock wire destroyed and routed again from the ECO's global route, detailed routing ended
+clean:
+
+.. code-block:: text
+
+   status: eco: routed setup -0.489 ns, TNS -2.7 ns, hold -0.017 ns
+   status: eco: 2 registers and gates clocked later through 2 buffers
+   status: eco: 15 shift-hold endpoints delayed through 105 cells
+   status: eco: 1337 nets changed, every net routed again
+   status: eco: 0 router markers
+   status: eco: repaired setup -2.169 ns, TNS -1870.6 ns, hold 0.020 ns
+
+Routing now goes through, but setup got worse by 1.68 ns. The worst class is the recovery
+check from the core reset synchronizer into engine 2. On it, the ECO's ``repair_design``
+(75 fanout violations, 104 buffers in 99 nets) put ``sg13g2_buf_1`` buffers on the reset
+tree. One of them drives 0.419 pF at 2.6 ns of slew, and the sizing pass that follows does
+not repair the asynchronous group. The restore-control paths of the dump unit also lost up
+to 1.2 ns (``restore_channel`` into ``code_span``). Their cause was not separated from the
+new global route. This database was not signed off and is not the final one.
+
+What was not done
+-----------------
+
+- Route 5 is the first run with the flow changes above. Its first placement stopped in
+  ``repair_design`` (RSZ-3006 on ``test_mode_pin``), because the wall buffers were marked
+  dont-touch. They are no longer marked, so a later repair can remove them.
+- The ECO's ``repair_design`` is to leave the reset and scan-enable trees alone, and the ECO
+  is to be judged again on route 5.

@@ -45,7 +45,7 @@ Figures are from the run named in each row. Route 4 is the layout built from the
 | March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts | route 4, `make gl-mbist` |
 | four-state reset simulation | no unknown control output | passes | synthesis of 0ed644e, `make four-state` |
 | line and branch coverage | 90% each | 98.9%, 97.5% | route 4, sign-off |
-| mutants caught | 26 of 30 | 27 of 30 with the RTL-only scan run, 25 of 30 by the design's own bench (control 16 of 20) | route 4, sign-off |
+| mutants caught | 26 of 30 | 27 of 30 with the RTL-only scan run, 25 of 30 by the design's own bench (control 16 of 20); with the bench runs `test=writer` and `test=triple` added, 28 of 30 and 26 of 30 by the design's own bench (control 17 of 20) | route 4, sign-off; the later figures from `signoff run --only mutants` on the bench of this commit |
 | DRC, LVS | no marker | LVS clean (24 of 24); DRC: 2 TM2.b at two pad straps of the new grid, and 780 NW.b1 at the SRAM seams (a black-box artefact of sign-off, clean in `make sram-seam`); GFil.j, Metal2 density and the local density windows are clean | route 4, sign-off |
 
 ## Status
@@ -60,16 +60,19 @@ cause in signoff/pending.
 
 Open, each with its reason in signoff/pending or below:
 
-- Timing: 25 setup endpoints (the error-injection address decode into stage 1, -0.49 ns)
-  and the shift hold at the ports, which the clock-tree stage repaired with ideal clocks
-  (fixed in 2c63598, not yet in a routed database).
-- The timing ECO (`make eco`) does not route through: it stopped first on DRT-1010 at the
-  router's own jogs to SRAM and pad pins, and after that fix left 1.6 million markers in its
-  first pass. Route 4's final database is therefore the routed one.
-- DRC: two TopMetal2 spacing markers where the new pad straps meet other supply shapes.
-- At a release only the design's own bench counts for mutants: it catches 25 of 30, and the
-  clock gates' scan enables are caught by an RTL-only run (`test=scan`), because on the
-  final netlist `scan_en` shifts the chains.
+- Timing, electrical and clocks, at route 4's figures. Their causes were found on route 4's
+  database (runs/eco4.rst): write-data nets routed round the SRAM walls through their gap,
+  sinks left on inner tree nets, and a hold buffer in series with the error-injection decode.
+  The flow's fixes (f04fbb8: wall-crossing buffers, leaf buffers for those sinks, useful skew
+  at the tree stage, propagated clocks for shift hold) have no routed database yet.
+- The timing ECO (`make eco`) now routes through with every net routed again (0 markers on
+  route 4), but its `repair_design` put weak buffers on the reset tree and left setup at
+  -2.17 ns, so the final database is still the routed one.
+- DRC: two TopMetal2 spacing markers where route 4's VDD pad straps crossed the pads' own
+  TopMetal2 (the straps stop at the pad pin since f04fbb8).
+- The NW.b1 `tool:` row was not tried again with sign-off 1.6d, because no full run was made
+  after route 4.
+- Release 1.0 (`make signoff` from a clean checkout and the `--release` run) has not been run.
 
 ## Building and testing
 
@@ -81,8 +84,8 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into build/santolina_corr |
-| `make route gds views` | clock tree, global and detailed route with antenna repair, the sealed and filled GDS, and the hand-off views (netlist, LEF, SPEF, Liberty a corner, SDC, pinout and bonding list) |
-| `make eco` | timing repair on the routed database into eco.odb (written; it does not route through yet) |
+| `make route gds views` | clock tree, global and detailed route with antenna repair, the sealed and filled GDS, and the hand-off views (netlist, LEF, SPEF and Liberty for each corner, SDC for each mode, pinout and bonding list) |
+| `make eco` | timing repair on the routed database into eco.odb, every net routed again (not yet part of the final database) |
 | `make signoff` | the release: every result from committed files, `signoff run` and the project's own checks |
 | `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (about an hour at eight cores) |
 | `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR analysis, and the kit's DRC on two full SRAM layouts at the floorplan's seam |
