@@ -61,7 +61,8 @@ Routing now goes through, but setup got worse by 1.68 ns. The worst class is the
 check from the core reset synchronizer into engine 2. On it, the ECO's ``repair_design``
 (75 fanout violations, 104 buffers in 99 nets) put ``sg13g2_buf_1`` buffers on the reset
 tree. One of them drives 0.419 pF at 2.6 ns of slew, and the sizing pass that follows does
-not repair the asynchronous group. The restore-control paths of the dump unit also lost up
+not repair the asynchronous group. The tree's nets were over the fanout limit only by the
+antenna diodes of the route stage. The restore-control paths of the dump unit also lost up
 to 1.2 ns (``restore_channel`` into ``code_span``). Their cause was not separated from the
 new global route. This database was not signed off and is not the final one.
 
@@ -71,5 +72,7 @@ What was not done
 - Route 5 is the first run with the flow changes above. Its first placement stopped in
   ``repair_design`` (RSZ-3006 on ``test_mode_pin``), because the wall buffers were marked
   dont-touch. They are no longer marked, so a later repair can remove them.
-- The ECO's ``repair_design`` is to leave the reset and scan-enable trees alone, and the ECO
-  is to be judged again on route 5.
+- All 75 fanout violations that the ECO's ``repair_design`` found are nets over the limit of
+  8 only by their antenna diodes, which sign-off does not count (its fanout check passed on
+  route 4). The ECO now leaves those nets alone (75 found again on route 4's database); it
+  has not been run again, and is to be judged on route 5.

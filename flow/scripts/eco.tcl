@@ -43,7 +43,33 @@ foreach inst [$block getInsts] {
 remove_fillers
 set outer_band [close_outer_band $block]
 global_route -start_incremental
+
+# Antenna diodes count as loads in repair_design but not at sign-off, so on route 4 it took
+# 75 nets that are over the fanout limit of 8 only by their diodes, the reset tree among
+# them, and rebuffered them with weak buffers (2.6 ns of slew, -2.17 ns of recovery).
+# Those nets are left as they are.
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq $::env(DIODE_CELL)} {
+        incr diodes
+      }
+    }
+  }
+  if {$diodes && $loads > 8 && $loads - $diodes <= 8} {
+    lappend diode_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $diode_nets
 repair_design
+unset_dont_touch $diode_nets
 repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -skip_buffering -skip_buffer_removal
 
 lassign [skew_failing_endpoints $block clkbuf_eco_skew] skewed skew_buffers
