@@ -35,7 +35,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=spi", "+test=jtag", "+test=fifo", "+test=mbist",
-                 "+test=resets", "+test=errors", "+test=restart", "+test=rotation"]
+                 "+test=resets", "+test=errors", "+test=restart", "+test=rotation", "+test=writer",
+                 "+test=triple"]
   },
   "spec": "doc/plan.rst",
   "model": "model/correlator_model.py",

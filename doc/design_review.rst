@@ -4,19 +4,22 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries and corners,
 clock and power plans, and the design's own hazards. Each fault below was shown with a
-failing case, and the plan carries its fix. The last column names the bench run, check or
-flow run that covers it. Bench runs are named by their plusargs (``test=errors`` is the run
-started with ``+test=errors``).
+failing case, and the plan carries its fix. The fifth column names the bench run, check or
+flow run that covers it, and the last gives the result. Bench runs are named by their
+plusargs (``test=errors`` is the run started with ``+test=errors``). A bench run that passes
+in route 4 passed that database's sign-off on the RTL (bench) and on the synthesized and
+routed netlists from three random start states and from all ones (gatesim).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 8 28 20
+   :widths: 5 32 7 24 17 15
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - DR-1
      - The sample was loaded at the start of a rotation, so channel 3, whose S2 falls in the
        next rotation's first cycle, mixed sample ``n + 1`` with the NCO state of sample
@@ -27,6 +30,7 @@ started with ``+test=errors``).
        through channel 3's S2, and each channel carries its own valid bit from S1 to S4.
      - ``test=workload``: dumps of all twelve channels equal the model's, with idle
        rotations present
+     - passes in route 4, with no sample dropped on the peak workload
    * - DR-2
      - A restore reloaded the phases of the last dump. An upset 0.4 ms into a 1 ms
        integration left the code replica about 409 chips behind the signal, and rates
@@ -35,7 +39,10 @@ started with ``+test=errors``).
      - Checkpoints record the sample count, and the restore advances phases, chip position
        and period count by rate times the elapsed samples up to a fixed target.
      - ``test=errors``: injection mid-integration; the dumps after the restored one equal
-       the model's uninterrupted dumps
+       the model's uninterrupted dumps; ``test=triple``: a slot word that SEC-DED corrects
+       into a half-chip of 4 starts the restored channel four half-chips ahead
+     - ``test=errors`` passes in route 4. ``test=triple`` came after route 4 and has not
+       run in a sign-off
    * - DR-3
      - With no checkpoint for the channel's current assignment (after reassignment,
        power-up or MBIST, whose all-zero words decode cleanly), a restore loaded another
@@ -45,6 +52,7 @@ started with ``+test=errors``).
        with no valid slot or a double-bit error stops the channel and asserts ``fault``.
      - ``test=restart``: injection before the first dump after a CONFIG write;
        ``test=mbist``: injection after MBIST; ``test=errors``: double-bit error in the slot
+     - all three pass in route 4
    * - DR-4
      - An upset found in S4 in the rotation where the integration ended was still copied
        into the snapshot, dumped with fresh check bits, and became the last good
@@ -54,6 +62,7 @@ started with ``+test=errors``).
        reported as lost and the older slot stays valid.
      - ``test=rotation``: injection swept across the dump rotation; no bad dump is reported,
        the lost bit is set, and the restore uses the older slot
+     - passes in route 4
    * - DR-5
      - MBIST raised ``A_BIST_EN`` while S1 held ``A_MEN`` high and a dump write could be
        in progress, against the macro's rule of no access in the cycle on each side of the
@@ -66,6 +75,8 @@ started with ``+test=errors``).
        by ``jtag_trst_n``; ``test=resets``: runs cut by ``rst_n`` across the start and 5 us
        in; assertion on the macro pins in ``state_sram`` and ``code_sram``, held through
        ``rst_n``
+     - both runs pass in route 4, with the assertions on in the RTL runs. ``make gl-mbist``
+       passes on route 4's final netlist (nine SRAMs, four start states)
    * - DR-6
      - At 17 MHz SCLK the slave changed MISO after the launching edge plus two
        synchronizer stages and an edge detect, so MISO settled about 27.6 ns into a 29.1 ns
@@ -75,6 +86,8 @@ started with ``+test=errors``).
        of ``spi_cs_n``, so each bit has a whole SCLK period.
      - ``test=spi``: reads at the highest SCLK with the master sampling on its rising edge;
        timing run: the ``spi_miso`` maximum-delay path
+     - ``test=spi`` passes in route 4. The ``spi_miso`` path has 9.11 ns of slack against
+       its 14.54 ns bound at the slow corner in route 4's sign-off
    * - DR-7
      - The code pair strip with three channels was 1,849 um wide, but 52% utilization with
        real cell areas gives a core of about 1.72 to 1.78 mm.
@@ -83,6 +96,8 @@ started with ``+test=errors``).
        one middle channel. A channel under 100 um sends the floorplan back to review.
      - floorplan check in CI (utilization, macros inside the core, channel width); global
        route overflow at the first placement run
+     - route 4: core 1,995.84 um at 51.8%, middle channel 426.9 um, every SRAM inside the
+       core, no global-route overflow. The floorplan check passes in CI (placement 9)
    * - DR-8
      - The engine-count rule, applied to a raw instance count that ABC buffers roughly
        double, could pick two engines and eight channels.
@@ -90,6 +105,8 @@ started with ``+test=errors``).
      - The count is the size check's logic cells, buffers and ties aside, taken at three
        engines, and the channel count and workload follow ``NUM_ENGINES``.
      - first synthesis: the count and the choice of ``NUM_ENGINES`` in the runs table
+     - the first synthesis counts 64,134 logic cells at three engines, and ``NUM_ENGINES``
+       stays 3. Route 4's size check counts 67,505 (at most 90,000)
    * - DR-9
      - The early tap at half-chip 127 of a word, and the late tap at half-chip 0, fell in a
        word that S1 had not read, giving wrong chips on about 0.8% of samples.
@@ -98,6 +115,7 @@ started with ``+test=errors``).
        earlier early chips kept in the channel state.
      - ``test=workload``: codes whose chips differ across every word boundary, dumps
        against the model
+     - passes in route 4
    * - DR-10
      - The flop count was about 7,400, but stage registers, snapshots and SRAM captures
        alone hold about 8,700.
@@ -105,12 +123,17 @@ started with ``+test=errors``).
      - About 9,200 flops, chains of about 1,530 and about 0.8 mm2 of cells.
      - first synthesis: the flop count in the runs table; scan chain lengths in the
        floorplan check
+     - the count came out higher still, 14,954 flops at the first synthesis and 15,428 in
+       route 4, in chains of 2,557 and 2,558 (``make scan-shift`` passes). The plan carries
+       these figures
    * - DR-11
      - E0's west channel ran into E1's state SRAM, which covered it, so the channels were
        not aligned across strips.
      - minor
      - One middle channel only, with E1's state SRAM back to back over E0's west code SRAM.
      - floorplan picture and the floorplan check in CI
+     - route 4 has the one middle channel (426.9 um) and E1's state SRAM 1 um above E0's
+       west code SRAM. The floorplan check passes in CI (placement 9)
    * - DR-12
      - A checkpoint is taken at sample 0 of a 1 ms integration. The host raises the carrier
        rate by 500 Hz at sample 16,368 and an upset is caught at sample 24,552. Multiplying
@@ -122,6 +145,7 @@ started with ``+test=errors``).
        and the restore uses the stored rates.
      - ``test=errors``: rate change between checkpoint and upset; the dumps after the
        restored one equal the model's
+     - passes in route 4
    * - DR-13
      - Channel 1 fails in S4 while channel 0 is in S1. The blocked write leaves a copy of
        channel 0 with good parity in channel 1's slot, which advances during the restore
@@ -131,6 +155,7 @@ started with ``+test=errors``).
        slot's valid bit to 0 and blocks its snapshots until the restored state merges.
      - ``test=errors``: an upset on channel 1 found just before channel 0's integration
        end; no dump of the blocked channel appears until after the merge
+     - passes in route 4
    * - DR-14
      - With dumps aligned, channel 3's snapshot waits in the buffer when the host
        reconfigures the channel. The queued dump then marks its slot valid, and a later
@@ -140,6 +165,7 @@ started with ``+test=errors``).
        and abandons a running restore.
      - ``test=restart``: CONFIG write with a queued snapshot, then an upset before the first
        new dump; the channel stops
+     - passes in route 4
    * - DR-15
      - With 1 ms integrations and codes streaming, the host starts reading dump ``n`` about
        2 ms after it was written, and dump ``n + 2`` overwrites the slot while the host
@@ -148,3 +174,4 @@ started with ``+test=errors``).
      - Each slot has a ready bit that the host clears after its last word, and a sticky
        overrun bit is set when a checkpoint starts on a slot that is still ready.
      - ``test=restart``: a slot left ready over two integrations; the overrun bit is set
+     - passes in route 4

@@ -3,8 +3,9 @@ Santolina-CORR integration notes
 
 Santolina-CORR is a 2,704 um square die in IHP SG13G2 with 48 pads, twelve a side on a
 172 um pitch, and 70 um square bond pads. The core runs from a 1.2 V supply and the pad
-ring from a 3.3 V supply. This document gives what a package, a board and a test program
-need. The ports and the register map are defined in the interface specification
+ring from a 3.3 V supply. Timing is signed off from 1.08 to 1.32 V on the core, 3.0 to 3.6 V
+on the ring and -40 C to 125 C. This document gives what a package, a board and a test
+program need. The ports and the register map are defined in the interface specification
 (doc/interface.rst), the function and the physical plan in the design plan (doc/plan.rst).
 
 Pinout
@@ -12,9 +13,12 @@ Pinout
 
 The bonding list is ``doc/pinout.csv``. ``make views`` writes it from the routed database
 that the GDS is streamed from, so it holds the pad order, the pad cell, the direction, the
-drive and the bond-pad centre of every pad as built. Pads are listed counter-clockwise from
-the south-west corner, side by side. Each supply pad is named by its side and its position
-among the supply pads of that side (``u_pad_north_vdd_1``).
+drive and the bond-pad centre of every pad as built, in um from the die's south-west
+corner. The file in the repository was written from route 4. Pads are listed
+counter-clockwise from the south-west corner, side by side. The bond-pad centres lie 105 um
+inside the die edge, and the first of each side 406 um from its corner. Each supply pad is
+named by its side and its position among the supply pads of that side
+(``u_pad_north_vdd_1``).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +48,8 @@ drives 5 pF, a short trace and one CMOS input. ``spi_miso`` and ``jtag_tdo`` hav
 tristate pads, and ``irq``, ``fault`` and ``scan_out[5:0]`` have 4 mA pads. Their delay
 tables run from 1 to 10 pF, so loads in that range are timed as characterized. The pads'
 Liberty limits (0.66 pF and 2.2 pF, 1.2 ns of slew) describe an on-chip load and are not
-met by any board.
+met by any board. Route 4's sign-off holds the output pad pins to the tables' range instead,
+and each carries 5 pF against at most 10 pF there.
 
 Clocks
 ------
@@ -65,50 +70,169 @@ Clocks
      - up to 20 MHz
      - the test controller
 
-The three clocks are asynchronous to each other. ``fe_data`` must be valid from 11.6 ns
-before to 1.0 ns after each rising ``fe_clk`` edge at the pins. ``jtag_tms`` and
-``jtag_tdi`` are sampled on the rising edge of ``jtag_tck`` and ``jtag_tdo`` changes on its
-falling edge. The SPI pins are sampled by ``clk_core`` and need no timing relation to it,
-but ``spi_sclk`` may run at most at an eighth of ``clk_core`` (see the interface
-specification, SPI protocol).
+The three clocks are asynchronous to each other. ``clk_core`` must run whenever the chip
+is in use, and during a reset that may cut a MBIST run short (see Reset). The budgets at the
+pins are given below, each from the named clock edge at its pad. The SPI pins are sampled by
+``clk_core`` and need no timing relation to it, but ``spi_sclk`` may run at most at an
+eighth of ``clk_core`` (interface specification, SPI protocol).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - budget at the pins
+   * - ``fe_data[7:0]``
+     - ``fe_clk`` rising
+     - changes only from 1.0 ns to 11.6 ns after an edge and is captured on the next one,
+       so it is stable from 18.9 ns before to 1.0 ns after each capturing edge
+   * - ``jtag_tms``, ``jtag_tdi``
+     - ``jtag_tck`` rising
+     - change only from 0 ns to 20 ns after an edge and are sampled on the next one
+   * - ``jtag_tdo``
+     - ``jtag_tck`` falling
+     - changes after the falling edge and leaves the board 10 ns of the half period before
+       the next rising edge
+   * - ``fe_data[5:0]``, ``scan_en`` in scan shift
+     - ``clk_core`` rising, 25 MHz
+     - change only from 0 ns to 16 ns after an edge
+   * - ``scan_out[5:0]`` in scan shift
+     - ``clk_core`` rising, 25 MHz
+     - valid 22 ns after an edge at the latest, which leaves the tester 18 ns
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, ``fault``, ``rst_n``,
+       ``jtag_trst_n``
+     - none
+     - asynchronous; the chip holds each path between pad and synchronizer or output
+       register to 14.54 ns
 
 Reset
 -----
 
-``rst_n`` resets the core and front-end domains and must stay low for at least 100 ns.
-``jtag_trst_n`` resets the TAP alone and must stay low for at least 50 ns. Both may be
-asserted at any time, also without clocks. Each release is synchronized inside the chip,
-so the board needs no timing relation between a reset's rising edge and any clock. At
-power-up both resets are held low until the supplies and ``clk_core`` are stable. The
-first SPI frame may start with the rising edge of ``rst_n``. The SRAMs keep their contents
-through a reset, so codes must be loaded after power-up only.
+``rst_n`` resets the core and front-end domains and must stay low for at least 100 ns,
+which spans three ``fe_clk`` periods and 13 ``clk_core`` cycles. ``jtag_trst_n`` resets the
+TAP alone and must stay low for at least 50 ns. What each reset clears is given in the
+design plan (Resets), and what the ports show after each reset in the interface
+specification (Resets). Each release is synchronized inside the chip, so the board needs no
+timing relation between a reset's rising edge and any clock.
+
+Either reset may be asserted at any time. ``clk_core`` may be stopped during ``rst_n``,
+except where a MBIST run may be in progress, because the SRAMs leave their BIST port on a
+``clk_core`` edge under the reset. At power-up the board follows these steps.
+
+1. Hold ``rst_n`` and ``jtag_trst_n`` low, and ``test_mode`` and ``scan_en`` low, until the
+   supplies and ``clk_core`` are stable.
+2. Release both resets, in either order, each after its minimum low time.
+3. Start the first SPI frame at the rising edge of ``rst_n`` or later, load the codes into
+   the code SRAMs, then write each channel's rates and CONFIG.
+
+The front end stores samples again from the fifth ``fe_clk`` edge after the release of
+``rst_n``. The SRAMs keep their contents through a reset, so codes are loaded after
+power-up and after every MBIST run, which overwrites them and sets codes lost in
+MBIST_STATUS.
 
 Test access
 -----------
 
 With ``test_mode`` high, ``clk_core`` clocks every flop, the reset synchronizers are
 bypassed by ``rst_n`` and the six scan chains run from ``fe_data[5:0]`` to
-``scan_out[5:0]``. ``scan_en`` high shifts them. The chains hold 2,557 to 2,558 flops each
-and take up to 25 MHz. ``test_mode`` must be low in operation. The TAP follows IEEE 1149.1
-with IDCODE, BYPASS and MBIST. MBIST runs a March C- test on all nine SRAMs and reports
-pass or fail in its data register (interface specification, JTAG).
+``scan_out[5:0]``. ``scan_en`` high shifts them at up to 25 MHz. ``test_mode`` must be low
+in operation, where gates at both ends of every chain hold ``scan_out`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - pins
+     - content
+   * - scan
+     - ``test_mode``, ``scan_en``, ``clk_core``, ``fe_data[5:0]`` in, ``scan_out[5:0]`` out
+     - six chains, five of 2,558 flops and one of 2,557 in route 4; the 81 TAP flops are off
+       the chains
+   * - TAP
+     - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``
+     - IEEE 1149.1 state machine, 4-bit instruction register, IDCODE 0x15C0C001 after reset,
+       BYPASS, MBIST (1000)
+   * - MBIST
+     - the TAP
+     - March C- on all nine SRAMs in about 2,600 ``clk_core`` cycles; an 11-bit data register
+       with done, running and one fail bit per SRAM (interface specification, JTAG)
+
+No test patterns are delivered with the design. The chains were checked by a shift
+simulation of route 4's final netlist (``make scan-shift``, 43,499 shift cycles through all
+six chains), and the MBIST through the TAP by a simulation of the same netlist
+(``make gl-mbist``, done with no fail from four start states).
 
 Supplies
 --------
 
 VDD and VSS feed the core through six pads each, two on the east and north sides and one
-on the west and south sides. IOVDD and IOVSS feed the pad ring through three pads each. The
-supply currents and the static drop at the peak workload are given in the README and the
-release record, from the sign-off run of the released database.
+on the west and south sides. IOVDD and IOVSS feed the pad ring through three pads each.
+
+Route 4 draws 174.4 mW on the peak workload at the typical corner (1.2 V), 145 mA a rail.
+Its sign-off finds a static drop of 8.0 mV (0.67%) on VDD and 8.7 mV (0.72%) on VSS at that
+load, and ``make current-density`` on that analysis gives the pad currents below at 1.25
+times peak. The SRAMs' share of these figures is an estimate (design plan, Power grid).
+IOVDD and IOVSS currents were not analyzed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - VDD pads (mA)
+     - VSS pads (mA)
+   * - west
+     - 28.0
+     - 33.6
+   * - south
+     - 30.7
+     - 38.2
+   * - east (``_0``, ``_1``)
+     - 31.8, 30.7
+     - 32.0, 24.4
+   * - north (``_0``, ``_1``)
+     - 35.2, 25.2
+     - 25.0, 28.3
 
 Keep-out
 --------
 
 The north-east corner of the core is left free for a total-dose monitor: a 250 um square
-at the core's corner holds no cell, no routing and no fill on Metal1 to Metal5, and no
-front-end fill. The core grid's TopMetal1 and TopMetal2 stripes cross it.
+at the core's corner, from (2100.08, 2101.16) to (2350.08, 2351.16) um in die coordinates,
+holds no cell, no routing and no fill on Metal1 to Metal5, and no front-end fill. The core
+grid's TopMetal1 and TopMetal2 stripes cross it, with no vias down.
 
 Known limits
 ------------
 
-The open items of the released database are listed in the README with their figures.
+Route 4 is not signed off. Its sign-off ends ``SIGNOFF FAIL`` with the items below, each
+listed with its cause in ``signoff/pending``. The timing ECO that would close the timing
+items does not yet route through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route 4
+     - effect at the pins
+   * - setup, slow corner, ``func`` and ``bist``
+     - -0.489 ns at 25 of 32,280 endpoints, 16 of them on the error-injection address
+       decode into stage 1
+     - the core is not timed clean at 137.5 MHz at the slow corner
+   * - hold, ``shift``
+     - -3.16 ns at 14 port endpoints (the chain inputs and the front-end capture flops)
+     - scan shift is not timed clean at the chain inputs
+   * - hold, fast corner, ``func`` and ``bist``
+     - -0.017 ns at one SRAM BIST address pin
+     - MBIST is not timed clean at the fast corner
+   * - electrical
+     - 33 SRAM ``A_DIN`` pins over the 0.595 ns slew limit, up to 4.4 ns on the code memories'
+       write data
+     - none at the pins
+   * - clock pin slew, typical corner
+     - 281.6 ps at three pins against 150 ps
+     - none at the pins
+   * - DRC
+     - 2 TopMetal2 spacing markers beside two VDD pads; 780 NW.b1 markers at the SRAM seams,
+       which rest on sign-off's black-box SRAM and are clean in the kit's deck on the full
+       layouts
+     - the GDS is not clean for tape-out until the TM2.b markers are gone

@@ -302,7 +302,8 @@ XOR of all positions with bit ``i`` set equal to 0. Bit 0 makes the XOR of all 6
 Decoding, the syndrome is the XOR of the positions of all set bits 1 to 63, and the parity is
 the XOR of all 64 bits. A syndrome of 0 with parity 0 is a clean word, parity 1 is a single
 error at the syndrome's position (position 0 for a syndrome of 0), and a nonzero syndrome with
-parity 0 is a double error.
+parity 0 is a double error. Three errors in a word can therefore decode as a single error at
+another position, and a restore then uses the word as decoded.
 
 JTAG
 ----
@@ -432,6 +433,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - one access a cycle in that priority; a host read returns the word as stored at its
        access; words of one slot read while a checkpoint overwrites it may mix two dumps, and
        the overrun bit then shows it, since the host clears the ready bit only after reading
+   * - checkpoints of several channels, host read of the state window
+     - checkpoints are written in channel order, from the channel after the one written
+       last; a host read that has waited 16 cycles holds off the next checkpoint start until
+       it is served, and the writer then goes on in the same order
    * - host CONFIG or rate write, the channel's write-back
      - the host copy changes at once; a CONFIG write merges at the channel's next
        write-back, a rate write at the next accepted integration end or CONFIG merge; the

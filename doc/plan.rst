@@ -480,7 +480,7 @@ Modes
 Test
 ----
 
-Full scan in six chains of about 1,530 flops. In test mode the scan inputs are
+Full scan in six chains. In test mode the scan inputs are
 ``fe_data[5:0]``, the outputs ``scan_out[5:0]``, the front-end flops are clocked by
 ``clk_core`` through the clock mux wrapper, and the reset synchronizers are bypassed by
 ``rst_n``. Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, with
@@ -492,6 +492,33 @@ the flops of one clock root (a clock gate or the ungated clock) before it moves 
 next, because a shift from one gated branch into another sees the skew between them. On
 route 3, where chains crossed branches at random, 2,216 of the 2,225 hold buffers on scan
 paths sat on such crossings.
+
+The chains are stitched after global placement. The scan flops of each clock root are
+ordered along a serpentine of 40 um strips, the roots follow one another by the place of
+their centres, and the sequence is cut into six chains whose lengths differ by one at most.
+Where a chain would end on a synchronizer's first stage, that flop moves one place up. An
+``sg13g2_and2_1`` gated by ``test_mode`` sits at each end of every chain, so that in
+functional operation no front-end path enters a chain and ``scan_out`` stays low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 4
+   * - scan flops, TAP flops kept off the chains
+     - 15,347 and 81
+   * - chain lengths
+     - five of 2,558 flops and one of 2,557
+   * - hold buffers on scan data pins (``SCD``) after global route
+     - 64 (route 3: 2,663)
+   * - shift simulation of the final netlist (``make scan-shift``)
+     - SCAN PASS, 43,499 shift cycles
+   * - hold in ``shift`` at sign-off, slow corner
+     - -3.16 ns at 14 port endpoints (the chain inputs and the front-end capture flops)
+
+The shift hold misses come from the clock-tree stage of route 4, which repaired shift hold
+with ideal clocks. From 2c63598 on it repairs with propagated clocks, which is not yet in a
+routed database.
 
 Pads
 ----
@@ -522,6 +549,14 @@ Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut4mA``. ``spi_miso`` a
 ``jtag_tdo`` use ``sg13g2_IOPadTriOut16mA`` so that they release their bus. The 4 mA
 tri-state pad gave 2.1 ns of slew into the board load at the slow corner, too slow for a
 17 MHz SPI clock.
+
+The floorplan script builds the ring. Pads stand on a 172 um pitch between 180 um corner
+cells that start 140 um inside the die edge, so the first pad centre of a side lies 406 um
+from the corner. The kit's I/O fillers close every gap, and each pad cell carries a 70 um
+bond pad whose centre is 105 um from the die edge. Signal ports are drawn on the bond pad's
+Metal5 square, because a port on its TopMetal2 lies above the top routing layer, which
+route 3's sign-off failed on 30 ports. The bonding list with every bond-pad centre is
+``doc/pinout.csv``.
 
 Floorplan
 ---------
@@ -561,6 +596,11 @@ The plan's estimate of about 30,000 instances is corrected to about 67,000 logic
 three engines, which the frozen RTL gives. Three engines stay, because the nine SRAM macros,
 the March BIST on all nine and the twelve-channel peak workload fix the count.
 
+The RTL of route 4 (0ed644e) synthesizes to 1,223,930 um2 of standard cells, 0.13% above the
+figure in the table, so the outline stands. In route 4 the cells and SRAMs fill 51.8% of the
+core at the floorplan, 62% after placement and 66.7% in the routed database, where sign-off
+counts 1,818,863 um2 of cells.
+
 The core is split into three horizontal bands, E0 to E2 from south to north, one a engine.
 In every band the engine's logic lies between its state SRAM and its code SRAM pair, facing
 both pin edges.
@@ -586,6 +626,46 @@ band edge, because their edge wells would otherwise be closer than the kit's 1.8
 NWells of different nets (NW.b1), and their edge Metal2 shapes closer than M2.b allows.
 Metal2 to Metal4 are blocked in the seam.
 
+Sign-off's DRC reads the SRAM as a black box and keeps of it only the array NWell strips,
+without the taps that tie them, so it flags them at both seams (780 NW.b1 markers in route
+4). The kit's deck on two full SRAM layouts back to back (``make sram-seam``) finds nothing
+at the 1 um seam and 260 NW.b markers at 0.6 um, so the seam is judged by that check.
+
+Every SRAM keeps a 20 um halo free of rows. The macros of route 4 stand as follows, in die
+coordinates, with the core from (354.24, 355.32) to (2350.08, 2351.16) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - E0 state
+     - MX
+     - 354.24, 355.32
+     - 1138.72, 474.10
+   * - E0 code data, code pilot
+     - R0
+     - 354.24 and 1565.60, 901.32
+     - 1138.72 and 2350.08, 1020.10
+   * - E1 state
+     - MX
+     - 354.24, 1021.10
+     - 1138.72, 1139.88
+   * - E1 code data, code pilot
+     - R0
+     - 354.24 and 1565.60, 1566.60
+     - 1138.72 and 2350.08, 1685.38
+   * - E2 code data, code pilot
+     - MX
+     - 354.24 and 1565.60, 1686.38
+     - 1138.72 and 2350.08, 1805.16
+   * - E2 state
+     - R0
+     - 354.24, 2232.38
+     - 1138.72, 2351.16
+
 The code SRAMs of each pair sit flush with the west and east core edges. The rest of the
 width (core width less 1,569 um) is one middle channel, aligned across the strips, that
 carries the sample bus, the register bus, scan, MBIST control and the clock trunk between
@@ -593,7 +673,44 @@ bands on Metal2 and Metal4. A channel under 100 um sends the floorplan back to r
 sample FIFO lies at the west end of E1 beside the west pads, the SPI slave and registers at
 the east end of E1, the TAP and clock and reset logic in E0's south-east, and the scan
 outputs at E2's north edge between the state SRAM and the keep-out. The 250 um square at the
-north-east core corner is a placement blockage and a routing blockage on Metal1 to Metal5.
+north-east core corner, from (2100.08, 2101.16) to (2350.08, 2351.16) um, is a placement
+blockage and a routing blockage on Metal1 to Metal5. Its rows are cut back to its west edge,
+so that no Metal1 followpin enters it.
+
+SRAM walls
+----------
+
+Two SRAM rows stand away from the core edge: E0's code pair with E1's state SRAM on top of
+its west macro (y 901.3 to 1139.9 um), and the code pairs of E1 and E2 back to back (y 1566.6
+to 1805.2 um). Each is a wall across the core between two engine bands. The macros block
+Metal1 to Metal4 and carry the SRAM straps on Metal5, so a signal crosses a wall only
+through the gap between its west and east macros, the middle channel from x 1138.7 to
+1565.6 um. The state SRAMs of E0 and E2 lie on the core edge and wall off nothing.
+
+The placer and ``repair_design`` estimate a net by its Steiner tree, which runs straight
+over the macros, while the router takes it round through the gap. A net whose driver and
+loads lie on either side of a wall, both away from the gap, is therefore routed several
+times longer than its estimate, and nothing before routing repairs it. In route 4 a
+write-data net of the code memories was routed to 0.98 pF and 5.1 kOhm and reached
+``A_DIN[25]`` of E2's data code SRAM with 4.4 ns of slew against a limit of 0.595 ns. It is
+the worst of the 33 ``A_DIN`` pins in the electrical item of route 4's sign-off.
+
+The placement script therefore gives such nets their path through the gap before any
+repair, right after the chains are stitched (``flow/scripts/walls.tcl``). The walls are
+the rows of SRAMs that touch neither the north nor the south core edge, with macros less
+than 10 um apart merged into one row, and the gap of a wall is the widest free span of its
+row. The nets considered are the signal nets with a cell driver, no port and at most 300
+loads, because wider nets are buffered by ``repair_design`` along their own tree. A load in
+another band than the driver is taken when neither it nor the driver lies within the gap's
+x range. The loads taken are grouped by band, and each group gets an ``sg13g2_buf_4`` of its
+own, placed 15 um beyond the wall on the loads' side, in the mouth of the gap, at the loads'
+mean x kept 15 um inside the gap. The buffer is marked do-not-touch so that the repairs keep it, and every
+estimated path across a wall then runs through the gap, as the routed wire will.
+
+Global routing also closes the free band between the pad ring and the die edge on Metal1
+to Metal5, which would otherwise serve as a detour round the walls across the pads, and opens
+it again afterwards. Route 4 had this, but no wall buffers. The next run is the first with
+them.
 
 Power grid
 ----------
@@ -602,8 +719,8 @@ A core ring on TopMetal1 and TopMetal2 takes current from the six VDD and six VS
 of which is tied to its ring side by straps of its own. TopMetal1 carries vertical and
 TopMetal2 horizontal stripes over the core in VDD and VSS pairs, tied down to the Metal1
 followpins. Over each SRAM strip, Metal5 straps cross the macros' Metal4 ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` stripes and tie up to TopMetal1. Only the top metals cross the
-keep-out, with no vias down.
+``VDDARRAY!`` and ``VSS!`` stripes and tie up to TopMetal1. They are 2.4 um wide at a 30 um
+pitch. Only the top metals cross the keep-out, with no vias down.
 
 The limit is 2% static drop a rail at 1.25 times peak power, so 1.6% (19.2 mV at 1.2 V) at
 peak. Current density is held below 70% of the technology LEF's DC limit at 1.25 times peak
@@ -672,6 +789,49 @@ wire, across the current. The analysis joins a pad cell's pins without resistanc
 pad's own metal between its bond pad and its rails is not judged. The check prints each supply
 pad's current with that note.
 
+Route 4 draws 174.4 mW on the peak workload at the typical corner (136.8 mW internal and
+37.6 mW switching, of which 55.3 mW in the clock network and 17.4 mW in the SRAMs), 5% above
+the power that the grid was sized for, so 218.0 mW and 181.7 mA a rail at 1.25 times peak. Its grid has
+21 pad straps. The table compares the sizing with route 4's sign-off, which gives the static
+drop at peak, and with ``make current-density`` on that sign-off's IR analysis, which gives
+the densities at 1.25 times peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - sized for
+     - route 4
+   * - static drop at peak
+     - 19.2 mV (1.6%)
+     - 8.0 mV (0.67%) on VDD, 8.7 mV (0.72%) on VSS
+   * - supply pad current
+     - 60 mA a pad
+     - 25.2 to 35.2 mA on VDD pads, 24.4 to 38.2 mA on VSS pads
+   * - pad straps, ring and stripes, TopMetal1 and TopMetal2
+     - 16% (straps) to 20% (ring)
+     - 12.2% on TopMetal1, 13.3% on TopMetal2
+   * - TopVia2
+     - 10%
+     - 10.2%
+   * - Metal1
+     - 53%
+     - 68.0%, a 0.26 um wide segment at (2137.9, 873.2) um, just south of the halo of E0's
+       east code SRAM
+   * - via stacks, Metal1 to TopMetal1
+     - 8%
+     - at most 9.6% on Via1 to Via4; 16.7% on TopVia1, at an SRAM strap over E0's east code
+       SRAM
+
+Metal1 stands closest to its limit, 2 points under 70%. The SRAMs' share of these figures is
+an estimate, because the kit's SRAM Liberty gives one energy figure per access on each pin
+and no leakage, and of a macro's own grid the drop analysis sees only the Metal4 stripes of
+its abstract. IOVDD and IOVSS are not analyzed, since they feed no core cell.
+
+Route 4's DRC found two TopMetal2 spacing markers (TM2.b, under 2.0 um) where pad straps meet
+other TopMetal2 supply shapes, at (279.8, 1107.9) um beside the west VDD pad and at (2424.2,
+1796.0) um beside the upper east VDD pad.
+
 Clock tree
 ----------
 
@@ -690,6 +850,47 @@ arrival to a target. The targets are the ungated flops' mean plus a useful skew 
 which load stage 4 straight from its flops.
 Every gate enable comes from the parity check of stage 4 and gains that time, and each
 skew is less than the slack of the paths that the group launches.
+
+The tree is built from ``sg13g2_buf_4`` and ``sg13g2_buf_8`` cells with an ``sg13g2_buf_16``
+root, in clusters of at most 8 sinks within 60 um and with a buffer every 100 um of trunk,
+on Metal2 to Metal5 without non-default rules. The tree of route 4 is as follows. Arrival
+times at the clock-tree stage are on placement parasitics, and the others are route 4's
+sign-off at the slow corner unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 4
+   * - clock nets given to the tree builder
+     - 161
+   * - ungated register sinks of ``clk_core``
+     - 9,073, in 1,549 clusters
+   * - clock gates
+     - 27 of the netlist and 129 clones
+   * - buffers ahead of the gates, and the gated groups' mean arrival
+     - 976 buffers; from 0.050 ns before to 0.172 ns after their targets, against 4.039 ns
+       for the ungated flops
+   * - SRAM clock pins
+     - nine, each through a buffer of its own on a register leaf net of fanout 6
+   * - ``fe_clk``
+     - 97 sinks; the root's 16 loads split over two buffers
+   * - clock cells after global route
+     - 4,794 (122,599 um2)
+   * - clock power on the peak workload, typical corner
+     - 55.3 mW of 174.4 mW
+   * - ``clk_core`` mean arrival
+     - 3.58 ns (2.23 ns at the typical and 1.48 ns at the fast corner)
+   * - clock skew figure of the sign-off report
+     - 1.46 ns, which contains the useful skew above
+   * - skew of the port registers
+     - 1.10 ns on ``tck`` (limit 1.5 ns), 0.006 ns on ``fe_clk`` (limit 0.92 ns), and in
+       ``shift`` 1.00 ns on ``clk_core`` (limit 1.2 ns)
+   * - clock pin slew, typical corner
+     - 281.6 ps at three pins against 150 ps (``stage2[260]`` of each engine)
+
+The three slow clock pins hang on an inner net of the tree, 360 um from its driver, where
+the tree builder left them beside the next level's buffers.
 
 Timing budget
 -------------

@@ -2827,6 +2827,185 @@ module santolina_corr_tb;
     end
   endtask
 
+  // channels with short codes, a half-chip in every sample but the first
+  localparam logic [63:0] STEP_CODE_RATE = 64'hFFFFFFF;
+
+  function automatic logic [63:0] short_config(input int length, input int start);
+    return (64'h1 << 35) | (64'(start) << 20) | 64'(length - 1);
+  endfunction
+
+  task automatic configure_short(input int channel, input int length, input int start);
+    spi_words[0] = ALIKE_CARRIER_RATE;
+    spi_words[1] = STEP_CODE_RATE;
+    spi_words[2] = short_config(length, start);
+    spi_write(channel_address(channel, CARRIER_RATE), 3);
+  endtask
+
+  // fe_clk runs for a number of edges and stops again
+  task automatic run_samples(input int count);
+    fe_clock_stopped = 1'b0;
+    repeat (count) @(posedge fe_clk);
+    fe_clock_stopped = 1'b1;
+    #200.0;
+  endtask
+
+  function automatic logic [63:0] count_word(input int sequence_number, input int count);
+    return secded_encode(57'({8'(sequence_number), 24'(count)}));
+  endfunction
+
+  // A host read of the state window that has waited 16 cycles holds off the next checkpoint start.
+  // Channel 0 of the engine restores a second time as it reaches its first restore target, and the
+  // restore's reads take every free cycle of a checkpoint burst: channels 1 and 2 end together,
+  // channel 3 a sample later, and channels 1 and 2 again four samples on. The read lands so that it
+  // waits through the first three checkpoints and holds off the start after channel 3's. The writer
+  // must then go on with channel 1, the next in channel order, and rst_n lands in that checkpoint.
+  // The read lead and the cut come from the design's cycle timing. The lead holds to about one
+  // clk_core cycle either way and the cut to three. A cut that misses the checkpoint after the
+  // held-off start fails the run.
+  localparam real HOLD_READ_LEAD = 775.0;
+  localparam int HOLD_RESET_CYCLES = 28;
+
+  task automatic writer_hold_off(input int engine);
+    logic [63:0] value;
+    logic [63:0] expected [4];
+    logic [63:0] seen [4];
+    int first;
+    int target;
+    real resume;
+    bit complete [4];
+    first = 4 * engine;
+    reset_chip(200.0);
+    reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
+
+    // a checkpoint of channel 0, a restore from it, and a second state fault held until its release
+    fe_clock_stopped = 1'b1;
+    #100.0;
+    configure_short(first, 256, 500);
+    run_samples(20);
+    #2000.0;
+    reg_write(channel_address(first, STATUS), 64'h3 << STATUS_READY0);
+    inject_state(first, 0, 5);
+    #3000.0;
+    inject_state(first, 0, 6);
+    reg_read(SAMPLE_COUNT_ADDRESS, value);
+    target = int'(value[23:0]) + 256;
+
+    // stop two samples short of the release and start the other three channels there
+    run_samples(254);
+    reg_read(SAMPLE_COUNT_ADDRESS, value);
+    if (value[23:0] !== 24'(target - 2))
+      fail($sformatf("engine %0d: SAMPLE_COUNT %0d with fe_clk stopped, %0d expected", engine, value[23:0],
+                     target - 2));
+    configure_short(first + 1, 2, 1);
+    configure_short(first + 2, 2, 1);
+    configure_short(first + 3, 256, 508);
+    expected[1] = count_word(1, target + 6);
+    expected[2] = count_word(1, target + 6);
+    expected[3] = count_word(0, target + 3);
+
+    // the read frame and the cut are placed from a clk_core edge
+    resume = ($floor(($realtime + 3000.0) / period_ns) + 1.0) * period_ns + period_ns / 2.0 + 2.0;
+    fork
+      begin
+        wait_until(resume - HOLD_READ_LEAD);
+        spi_read(state_address(engine, 0), 1);
+      end
+      begin
+        wait_until(resume);
+        fe_clock_stopped = 1'b0;
+        wait_irq_edge(5.0, $sformatf("from the checkpoint burst of engine %0d", engine));
+        repeat (HOLD_RESET_CYCLES)
+          @(posedge clk_core);
+        #1.0;
+        assert_core_reset();
+        fe_clock_stopped = 1'b1;
+        #100.0;
+        release_core_reset();
+      end
+    join
+
+    // word 5 of the slots that the burst writes last: channels 1 and 2 slot 1, channel 3 slot 0
+    for (int channel = 1; channel < 4; channel++) begin
+      reg_read(state_address(engine, 16 * channel + (channel < 3 ? 8 : 0) + 5), seen[channel]);
+      complete[channel] = seen[channel] === expected[channel];
+      if (verbose)
+        $display("bench: engine %0d channel %0d word 5 %016h after the cut", engine, first + channel, seen[channel]);
+    end
+    if (!complete[3])
+      fail($sformatf("engine %0d: channel %0d word 5 %016h at the cut, %016h expected", engine, first + 3, seen[3],
+                     expected[3]));
+    if (complete[2] && !complete[1])
+      fail($sformatf("engine %0d: after a held-off start the checkpoint of channel %0d was written before that of channel %0d",
+                     engine, first + 2, first + 1));
+    else if (complete[1] == complete[2])
+      fail($sformatf("engine %0d: rst_n missed the checkpoint after the held-off start (channel %0d %s, channel %0d %s)",
+                     engine, first + 1, complete[1] ? "complete" : "not written", first + 2,
+                     complete[2] ? "complete" : "not written"));
+    fe_clock_stopped = 1'b0;
+  endtask
+
+  task automatic run_writer();
+    for (int engine = 0; engine < ENGINES; engine++)
+      writer_hold_off(engine);
+  endtask
+
+  // Three stuck cells in word 1 of a slot, at check positions 1, 16 and 32, make a triple error
+  // that SEC-DED takes for a single error at position 49, which is bit 2 of the half-chip field.
+  // The restore then starts the channel four half-chips ahead, so with a half-chip a sample its
+  // next integration ends four samples early. Channel 0 of every engine takes its turn.
+  localparam logic [63:0] TRIPLE_BITS = (64'h1 << 1) | (64'h1 << 16) | (64'h1 << 32);
+
+  task automatic run_triple();
+    logic [63:0] value;
+    logic [63:0] clean;
+    logic [63:0] first_count [ENGINES];
+    reset_chip(200.0);
+    fe_clock_stopped = 1'b1;
+    #100.0;
+    for (int engine = 0; engine < ENGINES; engine++)
+      configure_short(4 * engine, 256, 500);
+    run_samples(20);
+    #2000.0;
+
+    // slot 0 holds the first checkpoint, and the restore reads it through the stuck cells
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_read(state_address(engine, 5), first_count[engine]);
+      reg_read(state_address(engine, 1), clean);
+      if (secded_status(clean) != 0 || secded_correct(clean)[56:40] !== '0)
+        fail($sformatf("engine %0d slot 0 word 1 %016h", engine, clean));
+      sram_fault::instance_path = $sformatf("g_engine[%0d].u_engine.u_state.u_macro", engine);
+      sram_fault::word = 1;
+      sram_fault::bit_index = 1;
+      sram_fault::value = !clean[1];
+      sram_fault::more_bits = TRIPLE_BITS;
+      sram_fault::more_values = ~clean;
+      sram_fault::armed = 1'b1;
+      reg_read(state_address(engine, 1), value);
+      if (value !== (clean ^ TRIPLE_BITS) || secded_status(value) != 1 || secded_correct(value)[52:40] !== 13'd4)
+        fail($sformatf("engine %0d slot 0 word 1 %016h with the stuck cells, %016h expected", engine, value,
+                       clean ^ TRIPLE_BITS));
+      inject_state(4 * engine, 0, 5);
+      #3000.0;
+      sram_fault::armed = 1'b0;
+      sram_fault::more_bits = '0;
+      expect_status(4 * engine, 64'h3906, 64'h0902, "restore from a miscorrected slot");
+    end
+
+    // the next checkpoint, in slot 1, ends 508 samples after the first
+    run_samples(600);
+    #2000.0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_read(state_address(engine, 13), value);
+      if (value !== count_word(1, int'(secded_correct(first_count[engine])[23:0]) + 508))
+        fail($sformatf("engine %0d: checkpoint after the restore from a miscorrected half-chip %016h (sample count %0d), count %0d expected",
+                       engine, value, secded_correct(value)[23:0], secded_correct(first_count[engine])[23:0] + 508));
+      reg_read(state_address(engine, 8), value);
+      if (secded_status(value) != 0 || secded_correct(value)[40] !== 1'b1)
+        fail($sformatf("engine %0d: word 0 %016h of the restored channel's next checkpoint", engine, value));
+    end
+    fe_clock_stopped = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
@@ -2868,6 +3047,14 @@ module santolina_corr_tb;
       "resets": begin
         watchdog_us = 3400.0;
         run_resets();
+      end
+      "writer": begin
+        watchdog_us = 1000.0;
+        run_writer();
+      end
+      "triple": begin
+        watchdog_us = 500.0;
+        run_triple();
       end
       "scan": begin
         watchdog_us = 1000.0;

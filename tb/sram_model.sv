@@ -1,13 +1,15 @@
-// one stuck cell, armed by the bench in the macro whose instance path contains instance_path
+// stuck cells of one word, armed by the bench in every macro whose instance path contains instance_path
 package sram_fault;
   bit armed = 1'b0;
   string instance_path = "";
   int unsigned word = 0;
   int unsigned bit_index = 0;
   bit value = 1'b0;
+  logic [63:0] more_bits = '0;
+  logic [63:0] more_values = '0;
 endpackage
 
-// the kit's functional view, its behavioural core with nothing added while the cell is not armed
+// the kit's functional view, its behavioural core with nothing added while no cell is armed
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -75,14 +77,16 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     return 1'b0;
   endfunction
 
-  // a read of the stuck word returns value on bit_index whatever was written, write-through included
+  // a read of the stuck word returns value on bit_index, and more_values on more_bits, whatever was
+  // written, write-through included
   always @(posedge clock) begin
     if (memory_enable && read_enable)
       stuck_read <= sram_fault::armed && address == 8'(sram_fault::word) && selected();
   end
 
-  assign A_DOUT = (sram_fault::armed && stuck_read)
-                  ? (memory_data & ~(64'h1 << sram_fault::bit_index)) | (64'(sram_fault::value) << sram_fault::bit_index)
-                  : memory_data;
+  wire [63:0] stuck_bits = (64'h1 << sram_fault::bit_index) | sram_fault::more_bits;
+  wire [63:0] stuck_values = (64'(sram_fault::value) << sram_fault::bit_index) | (sram_fault::more_values & sram_fault::more_bits);
+
+  assign A_DOUT = (sram_fault::armed && stuck_read) ? (memory_data & ~stuck_bits) | stuck_values : memory_data;
 
 endmodule
