@@ -88,3 +88,12 @@ corner in ``func`` unless the row says otherwise.
      - 
      - 0 router markers; not streamed or signed off
      - 4,796 clock cells, 2,796 hold buffers
+   * - route 5 (eco4.rst)
+     - f04fbb8
+     - clock tree (global and detailed route still running)
+     - -0.083 (flow, placement parasitics)
+     - -1.2
+     - -0.154 (func, fast); 0.050 (shift)
+     - not reached
+     - not run
+     - 4,951 clock cells, 2,343 hold buffers

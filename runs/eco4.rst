@@ -4,7 +4,7 @@ Route 4: causes of the remaining misses, and the ECO routed through
 Route 4's database (runs/closure.rst) was read again for the causes of its sign-off
 misses, and the timing ECO was run on it with every net routed again. The flow changes that
 follow from the causes are in f04fbb8. Their first run (route 5) had not reached routing when
-this record was written, so no figure here comes from it.
+this record was written. Its figures below go as far as the clock-tree stage.
 
 Causes
 ------
@@ -66,10 +66,45 @@ antenna diodes of the route stage. The restore-control paths of the dump unit al
 to 1.2 ns (``restore_channel`` into ``code_span``). Their cause was not separated from the
 new global route. This database was not signed off and is not the final one.
 
+Route 5, first stages
+---------------------
+
+Route 5 runs the flow of f04fbb8 (``make route THREADS=10``). Setup and hold below are the
+flow's own, at the slow and fast corners with the calibrated placement parasitics, in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - route 4 setup / TNS / hold (ns)
+     - route 5 setup / TNS / hold (ns)
+   * - placement
+     - -0.345 / -2.75 / ideal clocks
+     - -0.40 / -8.78 / ideal clocks
+   * - tree, before repair
+     - -0.703 / -60.8 / -1.800
+     - -0.716 / -58.4 / -1.806
+   * - tree, after the useful-skew step
+     - not run
+     - -0.080 / -0.7 / -1.805
+   * - tree, repaired
+     - -0.423 / -12.1 / -0.258
+     - -0.083 / -1.2 / -0.154
+   * - shift hold, propagated clocks
+     - 0.069 (ideal clocks)
+     - 0.050
+
+Placement put 292 buffers in the gaps for 231 nets, and the tree stage gave 38 inner-net
+sinks a leaf buffer. The useful-skew step clocked 45 registers and gates later through 123
+buffers. Placement reads 55 ps worse than route 4's, since a wire round a wall is now
+estimated at its routed length. Hold at the tree stage is the fast corner's estimate after
+``repair_timing -hold``, and global routing repairs it again.
+
 What was not done
 -----------------
 
-- Route 5 is the first run with the flow changes above. Its first placement stopped in
+- Route 5 had not reached detailed routing when this record was written, and was not
+  signed off. Its first placement stopped in
   ``repair_design`` (RSZ-3006 on ``test_mode_pin``), because the wall buffers were marked
   dont-touch. They are no longer marked, so a later repair can remove them.
 - All 75 fanout violations that the ECO's ``repair_design`` found are nets over the limit of
