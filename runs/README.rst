@@ -90,10 +90,10 @@ corner in ``func`` unless the row says otherwise.
      - 4,796 clock cells, 2,796 hold buffers
    * - route 5 (eco4.rst)
      - f04fbb8
-     - clock tree (global and detailed route still running)
-     - -0.083 (flow, placement parasitics)
-     - -1.2
-     - -0.154 (func, fast); 0.050 (shift)
-     - not reached
+     - global route (detailed route still running)
+     - -0.083 after the tree; -2.074 at global route, repaired (flow)
+     - -1.2; -5.95
+     - -0.154 after the tree; -0.315 at global route (func, fast); 0.050 (shift)
+     - 0 congested regions
      - not run
-     - 4,951 clock cells, 2,343 hold buffers
+     - 4,951 clock cells, 2,954 hold buffers

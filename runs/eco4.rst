@@ -4,7 +4,7 @@ Route 4: causes of the remaining misses, and the ECO routed through
 Route 4's database (runs/closure.rst) was read again for the causes of its sign-off
 misses, and the timing ECO was run on it with every net routed again. The flow changes that
 follow from the causes are in f04fbb8. Their first run (route 5) had not reached routing when
-this record was written. Its figures below go as far as the clock-tree stage.
+this record was written. Its figures below go as far as global routing.
 
 Causes
 ------
@@ -93,12 +93,32 @@ flow's own, at the slow and fast corners with the calibrated placement parasitic
    * - shift hold, propagated clocks
      - 0.069 (ideal clocks)
      - 0.050
+   * - global route, before repair
+     - -4.842 / -1,591.2 / -0.322
+     - -2.973 / -2,930.3 / -0.223
+   * - global route, repaired
+     - -0.470 / -1.5 / 0.032
+     - -2.074 / -5.95 / -0.315
 
 Placement put 292 buffers in the gaps for 231 nets, and the tree stage gave 38 inner-net
 sinks a leaf buffer. The useful-skew step clocked 45 registers and gates later through 123
 buffers. Placement reads 55 ps worse than route 4's, since a wire round a wall is now
 estimated at its routed length. Hold at the tree stage is the fast corner's estimate after
 ``repair_timing -hold``, and global routing repairs it again.
+
+Global routing undid most of the gain. The worst path, ``u_regs.waiting_engine[1]`` into
+``u_regs.access_read_data[37]`` (-2.07 ns), runs through two wall buffers that repair had
+sized down to ``sg13g2_buf_1``. One of them, in the gap at (1172.6, 1572.5) um, drives a
+single load 500 um away in the middle band through 0.753 pF at 4.72 ns of slew, so its
+global route is again several times the straight length. Why the router detours from the gap
+mouth was not found. The next run is to keep the wall buffers from being sized down and look
+at the routes out of the gap (its congestion map and the guides of these nets) before the
+detailed route is judged.
+
+.. code-block:: text
+
+   status: global route repaired: setup -2.074 ns, TNS -5.9 ns, hold -0.315 ns
+        1    0.753    4.719    2.881   10.202 ^ wall_buffer_46/X (sg13g2_buf_1)
 
 What was not done
 -----------------
