@@ -64,7 +64,10 @@ Open, each with its reason in signoff/pending or below:
   database (runs/eco4.rst): write-data nets routed round the SRAM walls through their gap,
   sinks left on inner tree nets, and a hold buffer in series with the error-injection decode.
   The flow's fixes (f04fbb8: wall-crossing buffers, leaf buffers for those sinks, useful skew
-  at the tree stage, propagated clocks for shift hold) have no routed database yet.
+  at the tree stage, propagated clocks for shift hold) have no routed database yet. Route 5,
+  their first run, read -0.083 ns after the tree but -2.07 ns at global route, on wall
+  buffers sized down to the smallest buffer and routed out of the gap at several times their
+  straight length (runs/eco4.rst).
 - The timing ECO (`make eco`) now routes through with every net routed again (0 markers on
   route 4), but its `repair_design` put weak buffers on the reset tree and left setup at
   -2.17 ns, so the final database is still the routed one.
