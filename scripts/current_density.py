@@ -1,5 +1,6 @@
-# usage: openroad -python -exit scripts/current_density.py DATABASE IR_FOLDER [TECH_LEF]
-# IR_FOLDER is the ir folder of a sign-off run, with its NET.current.csv files
+# usage: openroad -python -exit scripts/current_density.py DATABASE IR_FOLDER POWER_TSV [TECH_LEF]
+# IR_FOLDER is the ir folder of a sign-off run, with its NET.current.csv files, and POWER_TSV
+# the power of each instance (power/instances.tsv) from the same run
 
 import bisect
 import csv
@@ -12,6 +13,7 @@ import odb
 
 # the power run is the peak workload, and the target is set at 1.25 times peak power
 SCALE = 1.25
+VOLTS = 1.2
 SHARE = 0.70
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -136,18 +138,20 @@ def file_shape(shapes, key, box, dbu):
         shapes.setdefault((key, place), []).append(box)
 
 
-# wires and pins by layer, vias by their two metal layers
+# wires and pins by layer, the grid's own wires again by layer, the row cells' supply pins
+# with their instances by layer, and vias by their two metal layers
 def read_shapes(block, net_name):
     net = block.findNet(net_name)
     if net is None:
         fail(f"the database has no net {net_name}")
     dbu = block.getDbUnitsPerMicron()
-    wires, vias = {}, {}
+    wires, grid, cell_pins, vias = {}, {}, {}, {}
     for wire in net.getSWires():
         for box in wire.getWires():
             rectangle = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
             if not box.isVia():
                 file_shape(wires, box.getTechLayer().getName(), rectangle, dbu)
+                file_shape(grid, box.getTechLayer().getName(), rectangle, dbu)
                 continue
             via = box.getTechVia() or box.getBlockVia()
             cuts = [shape for shape in via.getBoxes() if shape.getTechLayer().getType() == "CUT"]
@@ -161,10 +165,13 @@ def read_shapes(block, net_name):
                 if shape.getTechLayer().getType() == "ROUTING":
                     metal = (x + shape.xMin(), y + shape.yMin(), x + shape.xMax(), y + shape.yMax())
                     file_shape(wires, shape.getTechLayer().getName(), metal, dbu)
+                    file_shape(grid, shape.getTechLayer().getName(), metal, dbu)
 
     # the solver also runs current through the supply pins of cells, macros and pads
     for iterm in net.getITerms():
         transform = iterm.getInst().getTransform()
+        row_cell = iterm.getInst().getMaster().getType().startswith("CORE")
+        name = iterm.getInst().getName().replace("\\", "")
         for pin in iterm.getMTerm().getMPins():
             for box in pin.getGeometry():
                 if box.getTechLayer() is None:
@@ -174,15 +181,62 @@ def read_shapes(block, net_name):
                 transform.apply(high)
                 rectangle = (min(low.x(), high.x()), min(low.y(), high.y()), max(low.x(), high.x()), max(low.y(), high.y()))
                 file_shape(wires, box.getTechLayer().getName(), rectangle, dbu)
-    return wires, vias
+                if row_cell:
+                    file_shape(cell_pins, box.getTechLayer().getName(), (*rectangle, name), dbu)
+    return wires, grid, cell_pins, vias
+
+
+# The solver puts nodes on the row cells' supply pins as well as on the rails, and strings a
+# rail's nodes through the pin nodes beside it, so the rail's current runs through links that
+# end on a pin's finger off the rail (route 6: 0.155 mA through a 0.26 um finger of one
+# sg13g2_buf_4, gain5185, whose own power is 0.78 uW, that is 0.65 uA). A row cell's supply
+# pin meets one rail only, so in the layout its metal off the rail carries that cell's own
+# current and no more. A link with an end on a row cell's pin and on no grid wire is judged
+# with the lesser of its current and the largest own current (power over the supply voltage,
+# times the scale) of the row cells whose pins hold that end, at the narrowest metal along
+# it. A macro's or a pad's pins, which can carry the grid's current in parallel with it, are
+# judged with the solver's current.
+def own_current_cap(layer, ends, grid, cell_pins, currents, dbu):
+    cap = None
+    for point in ends:
+        place = (point[0] // round(BIN_UM * dbu), point[1] // round(BIN_UM * dbu))
+        if any(inside(point, box) for box in grid.get((layer, place), [])):
+            continue
+        owners = {pin[4] for pin in cell_pins.get((layer, place), []) if inside(point, pin)}
+        if not owners:
+            continue
+        for owner in owners:
+            if owner not in currents:
+                fail(f"the power report has no instance {owner}")
+        largest = max(currents[owner] for owner in owners)
+        cap = largest if cap is None else max(cap, largest)
+    return cap
+
+
+def read_currents(path, volts):
+    currents = {}
+    with open(path) as stream:
+        rows = csv.reader(stream, delimiter="\t")
+        header = next(rows, None)
+        if header is None or header[0] != "instance" or "total_w" not in header:
+            fail(f"{path}: the header is not instance ... total_w")
+        column = header.index("total_w")
+        for number, row in enumerate(rows, start=2):
+            try:
+                currents[row[0]] = float(row[column]) / volts * 1e3 * SCALE
+            except (ValueError, IndexError):
+                fail(f"{path}:{number}: not an instance's power: {' '.join(row)}")
+    if not currents:
+        fail(f"{path} holds no instance")
+    return currents
 
 
 def main():
-    if len(sys.argv) < 3:
-        fail("usage: current_density.py DATABASE IR_FOLDER [TECH_LEF]")
-    database, folder = sys.argv[1], sys.argv[2]
-    lef = sys.argv[3] if len(sys.argv) > 3 else os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
-    for path in (database, lef):
+    if len(sys.argv) < 4:
+        fail("usage: current_density.py DATABASE IR_FOLDER POWER_TSV [TECH_LEF]")
+    database, folder, power = sys.argv[1], sys.argv[2], sys.argv[3]
+    lef = sys.argv[4] if len(sys.argv) > 4 else os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
+    for path in (database, lef, power):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     files = sorted(glob.glob(os.path.join(folder, "*.current.csv")))
@@ -198,12 +252,14 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     step = round(BIN_UM * dbu)
 
+    currents = read_currents(power, VOLTS)
     worst = {}
+    capped = 0
     unmatched = []
     pad_currents = []
     for path in files:
         net_name = os.path.basename(path)[:-len(".current.csv")]
-        wires, vias = read_shapes(block, net_name)
+        wires, grid, cell_pins, vias = read_shapes(block, net_name)
         pads = supply_pads(block, net_name)
         fed = [0.0] * len(pads)
         segments = []
@@ -242,7 +298,13 @@ def main():
                     unmatched.append(f"{where} to ({second[0] / dbu:g}, {second[1] / dbu:g}): no wire or pin")
                     continue
                 width /= dbu
-                matched.append((layer, milliamperes / width, "mA/um", width, f"{width:g} um wide", where))
+                kind = "um wide"
+                cap = own_current_cap(layer, (first, second), grid, cell_pins, currents, dbu)
+                if cap is not None and cap < milliamperes:
+                    milliamperes = cap
+                    capped += 1
+                    kind = "um wide, a row cell's pin at its own current"
+                matched.append((layer, milliamperes / width, "mA/um", width, f"{width:g} {kind}", where))
             else:
                 # the solver joins the nearest nodes of the two layers, which need not lie on the via
                 pair = frozenset((layer, other))
@@ -276,6 +338,7 @@ def main():
         ratio, density, unit, detail, where = worst[layer]
         verdict = "" if ratio <= SHARE else "  over"
         print(f"{layer:<10} {100 * ratio:7.1f}%  {density:8.4f} {unit}, {detail}, {where}{verdict}")
+    print(f"{capped} links on a row cell's pin off the grid judged at the cell's own current, below the solver's")
     for net_name, name, side, current in pad_currents:
         print(f"pad {name} ({net_name}, {side} side) {current:.1f} mA")
     print(f"note: {PAD_NOTE}")
