@@ -796,6 +796,18 @@ wire, across the current. The analysis joins a pad cell's pins without resistanc
 pad's own metal between its bond pad and its rails is not judged. The check prints each supply
 pad's current with that note.
 
+The analysis puts nodes on the row cells' supply pins as well as on the followpins, and strings
+a followpin's nodes through the pin nodes beside it, so that the rail's current runs, in the
+analysis, through the fingers of the cells' pins off the rail. In route 6 that put 0.155 mA
+(0.194 mA at 1.25 times peak) through a 0.26 um finger of one ``sg13g2_buf_4`` whose own power
+is 0.78 uW, 0.65 uA. A row cell's supply pin meets one rail only, so its metal off the rail
+carries that cell's own current. The check therefore judges a link with an end on a row cell's
+pin, away from every grid wire, with the lesser of the analysis's current and the largest own
+current of the cells whose pins hold that end (the cell's power in sign-off's power report over
+1.2 V, times 1.25), at the narrowest metal along it. Macro and pad pins, which can carry the
+grid's current beside it, keep the analysis's current. With every cell's power raised a
+thousandfold the check fails again at route 6's 74.4%.
+
 Route 4 draws 174.4 mW on the peak workload at the typical corner (136.8 mW internal and
 37.6 mW switching, of which 55.3 mW in the clock network and 17.4 mW in the SRAMs), 5% above
 the power that the grid was sized for, so 218.0 mW and 181.7 mA a rail at 1.25 times peak. Its grid has

@@ -176,7 +176,22 @@ split_wide_clock_nets $block 8
 
 # The tree builder hangs a few sinks on inner tree nets beside the next level's buffers,
 # one of them 360 um from its driver at 282 ps of slew (route 4). Those sinks get a
-# leaf buffer of their own beside the driver.
+# leaf buffer of their own among them, at their mean place. Beside the driver, as first
+# written, the leaf buffer left the long wire on its own output: route 7's one clock pin
+# over the slew limit (168 ps against 150 at the typical corner) was a flop 430 um from
+# its leaf buffer.
+proc mean_place {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 proc buffer_inner_sinks {block} {
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set index 0
@@ -207,7 +222,7 @@ proc buffer_inner_sinks {block} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
-    $buffer setLocation {*}[$inst getLocation]
+    $buffer setLocation {*}[mean_place $sinks]
     $buffer setPlacementStatus PLACED
     incr index
   }

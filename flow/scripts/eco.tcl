@@ -42,6 +42,16 @@ foreach inst [$block getInsts] {
 # repairs
 remove_fillers
 set outer_band [close_outer_band $block]
+
+# The repairs' new nets get placement estimates from the flow's layer RC, and every other
+# net keeps its extracted parasitics: the estimate is made for all nets first and the
+# extraction is read over it. Without the estimate, the repairs saw each new net as its
+# pins alone (EST-0027) and, on route 6, sized an sg13g2_buf_1 for a write-data net that
+# routed at 0.673 pF and 4.24 ns of slew.
+estimate_parasitics -placement
+read_spef -corner slow $build/eco_parasitics/before/slow.spef
+read_spef -corner fast $build/eco_parasitics/before/fast.spef
+status "eco: new nets estimated, extraction kept [report_stage eco_estimated]"
 global_route -start_incremental
 
 # Antenna diodes count as loads in repair_design but not at sign-off, so on route 4 it took
@@ -70,10 +80,50 @@ foreach net [$block getNets] {
 set_dont_touch $diode_nets
 repair_design
 unset_dont_touch $diode_nets
-repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -skip_buffering -skip_buffer_removal
+# Every violating endpoint is worked on, with a margin: routing every net again moved the
+# worst endpoints of route 7 by up to 0.08 ns either way (ECO 7: -0.075 ns before routing,
+# -0.057 after; ECO 7b: a path at -0.04 ns ended at -0.12).
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_NS) -skip_buffering -skip_buffer_removal
+
+# A leaf buffer that the tree stage gave the sinks of an inner tree net stood beside the
+# driver until route 7, with the long wire on its own output (168 ps of slew at one flop
+# 430 um away, against 150 at the typical corner). Each that stands over 50 um from its
+# sinks' mean place goes there, so that the tree's own buffer drives the long wire.
+set moved_sink_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sink_* [$inst getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  lassign [$inst getLocation] here_x here_y
+  if {abs($x - $here_x) + abs($y - $here_y) > 50 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $x $y
+    incr moved_sink_buffers
+  }
+}
+status "eco: $moved_sink_buffers leaf buffers moved to their sinks"
 
 lassign [skew_failing_endpoints $block clkbuf_eco_skew] skewed skew_buffers
 status "eco: $skewed registers and gates clocked later through $skew_buffers buffers"
+
+source $::env(FLOW_DIR)/scripts/write_data.tcl
+lassign [buffer_shared_sram_inputs $block sg13g2_buf_2 write_data_buffer] buffered shared
+status "eco: $buffered SRAM data pins on $shared shared nets buffered at the pin"
 
 # Shift hold at the ports: the chain inputs and the front-end capture flops take their
 # data at the pin while clk_core reaches them about 4 ns later (3.2 ns short on route 4).
@@ -156,10 +206,12 @@ set markers [route_detailed eco]
 check_supplies
 status "eco: $markers router markers"
 
-extract_like_signoff $build/eco_parasitics/after
-status "eco: repaired [report_stage eco_after]"
-status "cells: [report_cell_kinds eco]"
-
+# The database is written before the extraction, which drops the router's patches: ECO 7b,
+# written after it, read 18,575 Min_Area markers on Metal2 to Metal4 at sign-off.
 write_db $build/eco.odb
 write_def $build/eco.def
 status "eco written"
+
+extract_like_signoff $build/eco_parasitics/after
+status "eco: repaired [report_stage eco_after]"
+status "cells: [report_cell_kinds eco]"
