@@ -173,10 +173,13 @@ Route 6, the release run, draws 175.95 mW on the peak workload at the typical co
 (1.2 V), about 147 mA a rail: internal 137.8 mW, switching 38.1 mW, clock network 56.7 mW,
 SRAMs 17.4 mW. Its sign-off finds a static drop of 7.48 mV (0.62%) on VDD and 8.84 mV
 (0.74%) on VSS at that load, against 1.6%, and ``make current-density`` on that analysis
-gives the pad currents below at 1.25 times peak. The same check fails at 74.4% of the
-technology LEF's DC limit on one 0.26 um Metal1 VSS shape inside a cell at (765.4, 1541.9)
-um, against 70% (route 4: 68.0%); the other layers reach at most 21.7% (Metal5) and the vias
-16.8% (TopVia1). The cause of the Metal1 figure is not found (runs/route6.rst). The SRAMs' share of these figures is an estimate (design plan, Power grid).
+gives the pad currents below at 1.25 times peak. In the release run the same check failed
+at 74.4% of the technology LEF's DC limit on one 0.26 um Metal1 VSS shape inside a cell at
+(765.4, 1541.9) um, against 70%. That shape is a finger of the cell's own VSS pin, through
+which the analysis strings the followpin's current; the check now judges such a finger at
+the cell's own current, and on the release run's analysis it reads 50.7% on a 0.44 um
+followpin (runs/route7.rst). The other layers reach at most 21.7% (Metal5) and the vias
+16.8% (TopVia1). The SRAMs' share of these figures is an estimate (design plan, Power grid).
 IOVDD and IOVSS currents were not analyzed.
 
 .. list-table::
@@ -239,8 +242,9 @@ database.
      - 200.67 ps at one pin against 150 ps
      - none at the pins
    * - current density, 1.25 times peak
-     - 74.4% of the DC limit on one Metal1 shape, against 70%
-     - none at the pins; an electromigration margin below the specification's
+     - 74.4% of the DC limit on one Metal1 shape, against 70%, in the release run; 50.7% with
+       the check corrected for cell pins (runs/route7.rst)
+     - none at the pins
    * - DRC
      - 780 NW.b1 markers at the SRAM seams, which rest on sign-off's black-box SRAM and are
        clean in the kit's deck on the full layouts

@@ -842,15 +842,18 @@ the densities at 1.25 times peak.
      - 53%
      - 68.0%, a 0.26 um wide segment at (2137.9, 873.2) um, just south of the halo of E0's
        east code SRAM
-     - 74.4%, a 0.26 um wide shape inside a cell's VSS pin at (765.4, 1541.9) um, over the limit (runs/route6.rst)
+     - 74.4%, a 0.26 um wide shape inside a cell's VSS pin at (765.4, 1541.9) um (runs/route6.rst);
+       50.7% on a 0.44 um followpin at (1110.4, 2207.5) um with pin links judged at the
+       cell's own current (runs/route7.rst)
    * - via stacks, Metal1 to TopMetal1
      - 8%
      - at most 9.6% on Via1 to Via4; 16.7% on TopVia1, at an SRAM strap over E0's east code
        SRAM
      - at most 8.5% on Via1 to Via4; 16.8% on TopVia1
 
-Metal1 stands closest to its limit: 2 points under 70% in route 4, 4.4 points over it in
-route 6 (175.95 mW on the peak workload), where the project's current-density check fails. The SRAMs' share of these figures is
+Metal1 stands closest to its limit: 2 points under 70% in route 4, and in route 6 (175.95 mW
+on the peak workload) 4.4 points over it on a cell pin's finger, or 19.3 points under it
+once such a finger is judged at its cell's own current. The SRAMs' share of these figures is
 an estimate, because the kit's SRAM Liberty gives one energy figure per access on each pin
 and no leakage, and of a macro's own grid the drop analysis sees only the Metal4 stripes of
 its abstract. IOVDD and IOVSS are not analyzed, since they feed no core cell.

@@ -124,12 +124,30 @@ corner in ``func`` unless the row says otherwise.
      - 0 congested regions
      - 0 router markers, LVS clean; DRC 780 NW.b1 only
      - 1.82 mm2 of cells, 67% with SRAMs
-   * - route 7 (route6.rst)
-     - place.tcl of this row's commit, from route 6's grid database
-     - global route (detailed route not judged)
-     - -0.062 (flow, global route repaired)
-     - -0.2
-     - 0.038 (func, fast)
+   * - route 7 (route6.rst, route7.rst)
+     - 494b03a, from route 6's grid database
+     - routed; timing-only sign-off (slack, clocks, electrical)
+     - -0.157 (sign-off, slow)
+     - -1.59
+     - no func miss; -0.114 (shift, fast)
      - 0 congested regions
-     - not run
+     - 0 router markers; 45 A_DIN slews up to 0.926 ns; one clock pin at 168.34 ps
      - 287 wall buffers back to sg13g2_buf_4
+   * - ECO 7 (route7.rst)
+     - ad1cba5 and the new-net estimate, on route 7's routed database
+     - ECO with every net routed again (database lost; DEF read back)
+     - -0.057 (flow and sign-off, slow)
+     - -0.38
+     - 0.038 (func, fast); shift passes
+     - 
+     - 0 router markers; 29 A_DIN slews up to 0.803 ns; one clock pin at 186.92 ps
+     - 
+   * - ECO 7b (route7.rst)
+     - ECO 7 and the leaf-buffer move, on route 7's routed database
+     - ECO, streamed, full sign-off run (``--record``)
+     - -0.115 (sign-off, slow)
+     - -0.35
+     - 0.037 (func, fast); every mode passes
+     - 
+     - routing: 18,575 Min_Area (patches lost by the ECO's write order), 11 Metal2 spacing; LVS clean; DRC see route7.rst
+     - clock pins pass; 29 A_DIN slews up to 0.787 ns

@@ -11,9 +11,9 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 
 ![routed design](runs/routed.png)
 
-The picture is route 6 (runs/route6.rst), the release run: three engine bands with their
-SRAMs, the middle channel and the empty keep-out at the north-east corner. Power straps and
-fill cells are left out.
+The picture is ECO 7b (runs/route7.rst), the last database signed off in full: three engine
+bands with their SRAMs, the middle channel and the empty keep-out at the north-east corner.
+Power straps and fill cells are left out.
 
 ## RTL
 
@@ -32,26 +32,35 @@ THREADS=10` from a clean checkout of 6da62b9, which rebuilt every result from co
 ran `signoff run signoff/santolina_corr.toml -j 10 --record` and the project's own checks
 (runs/route6.rst). Its sign-off ends `SIGNOFF FAIL santolina_corr (not signed off): 24 passed;
 failed: drc; open: slack, clocks, electrical`; drc failed only on the pending row for TM2.b,
-which had nothing under it and was removed afterwards (a7a4b6f). The design is not signed off.
+which had nothing under it and was removed afterwards (a7a4b6f).
+
+ECO 7b is the timing ECO on route 7's routed database (route 7 is the flow of 494b03a; the
+ECO is that of 7c8766a without its write-data buffers, setup margin and write order), streamed
+and signed off in full with `--record` (runs/route7.rst). It ends `SIGNOFF FAIL santolina_corr
+(not signed off): 24 passed; failed: routing, drc, clocks; open: slack, electrical`. Routing
+and most of drc failed on Min_Area markers from router patches that the ECO dropped by
+writing its database after its closing extraction (it now writes before); clocks failed only
+on its pending row, which had nothing under it and is removed. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, slow corner (func, bist) | 0 ns | -0.202 ns, 22 of 32,280 endpoints, -1.57 ns in all (route 4: -0.489 ns) | route 6, sign-off |
-| hold slack, every corner and mode | 0 ns | -0.015 ns at one SRAM write-data pin (func, bist, fast); -0.132 ns in shift from the scan input `fe_data[0]` to its chain's first flop (route 4: -3.16 ns at 14 ports) | route 6, sign-off |
-| electrical | Liberty and SDC limits | 41 SRAM `A_DIN` pins over the 0.595 ns slew limit, worst 1.002 ns (route 4: 4.4 ns); capacitance and fanout pass | route 6, sign-off |
-| clock-pin slew, typical corner | 150 ps | 200.67 ps at one pin (route 4: 281.6 ps at three) | route 6, sign-off |
-| Liberty views against sign-off | equal | slow view setup -0.202 ns (sign-off -0.20191), fast view hold -0.015 ns (sign-off -0.014817) | route 6, `make views` |
+| setup slack, slow corner (func, bist) | 0 ns | -0.115 ns, 7 of 32,280 endpoints, -0.35 ns in all (route 6: -0.202 ns at 22) | ECO 7b, sign-off |
+| hold slack, every corner and mode | 0 ns | passes, +0.037 ns at worst (route 6: -0.015 ns in func and -0.132 ns in shift) | ECO 7b, sign-off |
+| electrical | Liberty and SDC limits | 29 SRAM `A_DIN` pins over the 0.595 ns slew limit, worst 0.787 ns (route 6: 41, 1.002 ns); capacitance and fanout pass | ECO 7b, sign-off |
+| clock-pin slew, typical corner | 150 ps | passes (route 6: 200.67 ps at one pin) | ECO 7b, sign-off |
+| routing and DRC | no marker | routing: 18,575 Min_Area on Metal2 to Metal4 and 11 Metal2 spacing; DRC: M2.d 75,621, M3.d 14,440, M4.d 5,326, M2.b 5, NW.b1 780; LVS clean (route 6: 0 router markers, DRC NW.b1 780 only) | ECO 7b, sign-off |
+| Liberty views against sign-off | equal | slow view setup -0.115 ns (sign-off -0.1151), fast view hold 0.037 ns (sign-off 0.037257) | ECO 7b, `make views` |
 | dropped samples at peak load | 0 | 0 | route 6, sign-off (bench `test=workload`) |
 | logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,505 | route 6, sign-off |
 | scan chains | six, balanced | 2,557 to 2,558 flops, shift simulation passes | route 6, `make scan-shift` |
-| power on the peak workload, typical corner | (for the grid) | 175.95 mW: internal 137.8, switching 38.1, clock network 56.7, SRAMs 17.4 | route 6, sign-off |
-| static IR drop at peak | 1.6% a rail | 0.62% on VDD (7.48 mV), 0.74% on VSS (8.84 mV) | route 6, sign-off |
-| current density at 1.25 x peak | 70% of the LEF's DC limit | fails: 74.4% on a 0.26 um Metal1 VSS shape inside a cell at (765.4, 1541.9) um (route 4: 68.0%); other layers at most 21.7%, vias at most 16.8%; supply pads 24.7 to 38.3 mA | route 6, `make current-density` |
+| power on the peak workload, typical corner | (for the grid) | 175.77 mW (route 6: 175.95 mW: internal 137.8, switching 38.1, clock network 56.7, SRAMs 17.4) | ECO 7b, sign-off |
+| static IR drop at peak | 1.6% a rail | 0.63% on VDD (7.56 mV), 0.71% on VSS (8.58 mV) | ECO 7b, sign-off |
+| current density at 1.25 x peak | 70% of the LEF's DC limit | passes: 50.7% on a 0.44 um Metal1 followpin; Metal5 21.7%, vias at most 16.8%; supply pads 24.7 to 38.3 mA. Route 6 read 74.4% before the check judged a cell pin's finger at that cell's own current (runs/route7.rst); with the corrected check route 6 reads 50.7% | ECO 7b, `scripts/current_density.py` on its sign-off's IR and power |
 | March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts | route 6, `make gl-mbist` |
 | four-state reset simulation | no unknown control output | passes | route 6, `make four-state` |
 | line and branch coverage | 90% each | 99.1%, 98.0% | route 6, sign-off |
 | mutants caught | 26 of 30 | 28 of 30, 26 of 30 by the design's own bench alone (control 17 of 20) | route 6, sign-off |
-| DRC, LVS | no marker | LVS clean (24 of 24); DRC: 780 NW.b1 at the SRAM seams only (a black-box artefact of sign-off, clean in `make sram-seam`, which passes); the TM2.b markers of route 4 are gone | route 6, sign-off |
+| DRC, LVS (release) | no marker | LVS clean (24 of 24); DRC: 780 NW.b1 at the SRAM seams only (a black-box artefact of sign-off, clean in `make sram-seam`, which passes); the TM2.b markers of route 4 are gone | route 6, sign-off |
 
 ## Status
 
@@ -60,23 +69,23 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
 engines, the reference model and the bench, which passes on the RTL and, under sign-off's
 gatesim check, on the synthesized and the routed netlists. The flow runs from RTL to a
 routed, sealed and filled GDS in one `make signoff` from a clean checkout (3 h 10 min at ten
-threads), and its post-route timing is sign-off's own extraction (runs/parasitics.rst).
+threads for route 6, before the timing ECO became the last stage; ECO 7 took 1 h 24 min at
+eight threads), and its post-route timing is sign-off's own extraction (runs/parasitics.rst).
 Every failing item of the last sign-off is listed with its figure and cause in
 signoff/pending.
 
 Open, each with its reason in signoff/pending or below:
 
-- Timing, electrical and clocks, at route 6's figures (runs/route6.rst). The final database
-  is the routed one. The timing ECO (`make eco`) routes through with 0 markers and repairs
-  hold, but on route 6 it ended at -3.759 ns: its `repair_design` put an `sg13g2_buf_1` on a
-  write-data net, sized with no parasitics for the new net, which then drove 0.673 pF. On
-  route 4's database the same ECO went from -0.489 to -0.144 ns. Since 494b03a placement
-  keeps the wall buffers at `sg13g2_buf_4`; with that, global route reads -0.062 ns repaired
-  (route 6: -0.449), in a run not yet routed to the end or signed off (route 7).
-- Current density: the project's own check fails at 74.4% on one Metal1 shape inside a cell;
-  the cause is not found.
-- DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on route 6 (780 markers, the
-  same as route 3 and route 4).
+- Setup and SRAM write-data slew, at ECO 7b's figures (runs/route7.rst). The timing ECO
+  (`make eco`) is now the last stage and its database the final one. Since ECO 7b it also
+  buffers each SRAM data pin on a shared write-data net at the pin, repairs setup on every
+  violating endpoint with 0.1 ns of margin, and writes its database before its closing
+  extraction; that run (ECO 7c) is not signed off in full (its figures are in
+  runs/route7.rst).
+- Routing and DRC of an ECO output written before its extraction: not yet seen in a full
+  sign-off.
+- DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on ECO 7b (780 markers, as in
+  route 3, route 4 and route 6).
 - Release 1.0 is made (runs/route6.rst): `make signoff` from a clean checkout of 6da62b9,
   tagged `v1.0`, and `signoff run signoff/santolina_corr.toml --release` on its database,
   which ends `SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: drc, slack,
@@ -96,7 +105,7 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into build/santolina_corr |
 | `make route gds views` | clock tree, global and detailed route with antenna repair, the sealed and filled GDS, and the hand-off views (netlist, LEF, SPEF and Liberty for each corner, SDC for each mode, pinout and bonding list) |
-| `make eco` | timing repair on the routed database into eco.odb, every net routed again (not part of the final database: on route 6 it made setup worse) |
+| `make eco` | timing repair on the routed database into eco.odb, every net routed again; its output is the final database |
 | `make signoff` | the release: every result from committed files, `signoff run` and the project's own checks |
 | `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (about an hour at eight cores) |
 | `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR analysis, and the kit's DRC on two full SRAM layouts at the floorplan's seam |
