@@ -151,3 +151,12 @@ corner in ``func`` unless the row says otherwise.
      - 
      - routing: 18,575 Min_Area (patches lost by the ECO's write order), 11 Metal2 spacing; LVS clean; DRC see route7.rst
      - clock pins pass; 29 A_DIN slews up to 0.787 ns
+   * - ECO 7c (route7.rst)
+     - 7c8766a's ECO on route 7's routed database
+     - ECO, streamed; sign-off of slack, clocks, electrical and routing only
+     - -0.0075 (sign-off, slow), 1 endpoint
+     - -0.0075
+     - 0.032 (func, fast); every mode passes
+     - 
+     - 0 router markers; routing check passes; drc not run
+     - 28 A_DIN slews up to 0.792 ns

@@ -185,3 +185,72 @@ Only Metal1 moved: the other layers' figures are those of route 6's record. A ce
 current through its pin is the analysis's average power over the supply voltage; the check
 does not know how a cell's current divides between its fingers, and takes all of it through
 the finger that holds the node.
+
+ECO 7c
+------
+
+ECO 7c adds to ECO 7b a buffer at each SRAM data pin on a shared write-data net, setup repair
+on every violating endpoint with 0.1 ns of margin (``ECO_SETUP_MARGIN_NS``), and the database
+written before the closing extraction (the ECO of 7c8766a), on route 7's routed database at
+seven threads. Its first start was stopped after half an hour to take in the write order,
+and it ran again from 01:20 to 03:02:
+
+.. code-block:: text
+
+   (repair_timing: 37 of 37 endpoints, 31 resized, 25 pin swaps, -0.087 ns before routing)
+   status: eco: 31 leaf buffers moved to their sinks
+   status: eco: 1 registers and gates clocked later through 1 buffers
+   status: eco: 186 SRAM data pins on 110 shared nets buffered at the pin
+   status: eco: 15 shift-hold endpoints delayed through 105 cells
+   status: eco: 2135 nets changed, every net routed again
+   status: eco: 96 antenna violations before round 1
+   status: eco: 29 antenna violations before round 2
+   status: eco: 6 antenna violations before round 3
+   status: eco: 0 router markers
+   status: eco: repaired setup -0.008 ns, TNS -0.0 ns, hold 0.032 ns
+
+Streamed with its views at fourteen threads, then ``signoff run ... --only
+slack,clocks,electrical,routing -j 14`` (a partial run, no sign-off):
+
+.. code-block:: text
+
+   OPEN  electrical   19 of 28 items passed, 253 s
+           fail slew/func/slow_1p08V_125C: 28 pins over; worst g_engine[0].u_engine.u_code_data.u_macro/A_DIN[38] 0.7915 ns (at most 0.5952), g_engine[2].u_engine.u_code_data.u_macro/A_DIN[10] 0.7296 ns (at most 0.5952)
+   OPEN  slack        58 of 60 items passed, 254 s
+           fail setup/func/slow_1p08V_125C: -0.007524 ns (at least 0), g_engine[0].u_engine.u_loop.phase[1]$_DFF_PN0_/Q to g_engine[0].u_engine.u_loop.adder_left[27]$_DFF_PN0_/D; 1 of 32280 endpoints miss, by 0.007524 ns in all
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed, 353 s
+   PASS  routing      5 of 5 items passed, 422 s
+   figures: wire_length_um=8.1663e+06 period_ns=7.272 setup_slack_ns=-0.007524 hold_slack_ns=0.031651
+   SIGNOFF PARTIAL santolina_corr (not signed off): 2 passed; open: slack, electrical
+
+With the database written before the extraction, routing passes: the Min_Area and Metal2
+spacing markers of ECO 7b are gone. Its slow Liberty view reads setup -0.008 ns and its fast
+view hold 0.032 ns (sign-off: -0.0075 and 0.0317).
+
+Setup is 7.5 ps short at one endpoint and hold passes. The write-data slews stayed (28
+pins): the buffers went in as the SRAMs on a net were counted, so the last SRAM of each
+shared net kept its long wire (``A_DIN[10]`` of engine 2's code SRAM, 0.73 ns), and nets to
+a single SRAM from a buffer across the macro were not chosen (``A_DIN[38]`` of engine 0's code
+SRAM, 0.79 ns, from a ``sg13g2_buf_8`` at (1076.6, 1394.8) um to a pin at the SRAM's bottom
+edge, y 901 um). ``flow/scripts/write_data.tcl`` now chooses the pins first, and also takes
+each SRAM data pin whose driver stands more than 150 um from it. Run on ECO 7c's database in
+a scratch session (no routing), it chose 198 more pins, the two above among them. No ECO with
+that change was run.
+
+What was not done
+-----------------
+
+- No ECO output with its patches kept was signed off in full: ECO 7c's drc, lvs, power, ir
+  and the rest were not run.
+- The ECO with the corrected choice of write-data pins was not run. A second ECO round on ECO
+  7c's database, for its last 7.5 ps, was not run either.
+- The tree stage's new leaf-buffer placement has not been through a tree run; only the ECO's
+  move of the same buffers has.
+- The 11 Metal2 spacing markers and 5 M2.b of ECO 7b were not traced; they may be lost patches
+  too.
+- The flow's placement does not yet give write-data pins their buffers; the ECO does.
+- The own checks other than current density (scan-shift, gl-mbist, four-state, sram-seam)
+  were not run on ECO 7b or 7c.

@@ -122,8 +122,8 @@ lassign [skew_failing_endpoints $block clkbuf_eco_skew] skewed skew_buffers
 status "eco: $skewed registers and gates clocked later through $skew_buffers buffers"
 
 source $::env(FLOW_DIR)/scripts/write_data.tcl
-lassign [buffer_shared_sram_inputs $block sg13g2_buf_2 write_data_buffer] buffered shared
-status "eco: $buffered SRAM data pins on $shared shared nets buffered at the pin"
+lassign [buffer_shared_sram_inputs $block sg13g2_buf_2 write_data_buffer 150] buffered shared
+status "eco: $buffered SRAM data pins on $shared shared or long nets buffered at the pin"
 
 # Shift hold at the ports: the chain inputs and the front-end capture flops take their
 # data at the pin while clk_core reaches them about 4 ns later (3.2 ns short on route 4).

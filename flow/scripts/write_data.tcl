@@ -3,21 +3,24 @@
 # SRAMs in different rows. Route 7 routed such a net over 930 um with three SRAM pins on it,
 # and sign-off read 45 A_DIN pins over the macro's 0.595 ns slew limit (0.926 ns at worst);
 # a repair of the slews on the extracted wires alone left 29 after the ECO's reroute.
-# Each SRAM data pin on a net that reaches more than one SRAM gets a buffer of its own at the
-# pin, so that the long net carries only buffer inputs and each pin a short wire.
+# Each SRAM data pin on a net that reaches more than one SRAM, or whose driver stands more
+# than FAR_UM from it, gets a buffer of its own at the pin, so that the long net carries only
+# buffer inputs and each pin a short wire. ECO 7c counted the SRAMs on a net while it was
+# buffering them, so the last SRAM of each shared net kept its long wire, and it skipped
+# the nets to one SRAM from a buffer across the macro (A_DIN[38] of engine 0's code SRAM,
+# 0.79 ns, from a buffer 490 um away in the middle band): the pins are now chosen first.
 
-proc buffer_shared_sram_inputs {block master_name prefix} {
+proc buffer_shared_sram_inputs {block master_name prefix far_um} {
   set master [[ord::get_db] findMaster $master_name]
-  set index 0
-  set nets {}
+  set units [$block getDbUnitsPerMicron]
+  set chosen {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
       # the BIST write data, broadcast to up to eight SRAMs, met the limit in route 7
-      if {![string match {A_DIN*} $pin]} {
+      if {![string match {A_DIN*} [[$iterm getMTerm] getName]]} {
         continue
       }
       set net [$iterm getNet]
@@ -25,32 +28,47 @@ proc buffer_shared_sram_inputs {block master_name prefix} {
         continue
       }
       set macro_loads 0
+      set distance 0
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
       foreach other [$net getITerms] {
         if {[$other isInputSignal] && [[[$other getInst] getMaster] isBlock]} {
           incr macro_loads
         }
+        if {[$other isOutputSignal]} {
+          lassign [[$other getInst] getLocation] driver_x driver_y
+          set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+        }
       }
-      if {$macro_loads < 2} {
-        continue
+      if {$macro_loads >= 2 || $distance > $far_um * $units} {
+        lappend chosen [list $inst $iterm]
       }
-      # the buffer stands just below the pin, outside the macro; placement legalises it
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {[[$inst getBBox] yMin] - 2 * [$block getDbUnitsPerMicron]}]
-      if {[$box yMin] > ([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2} {
-        set y [expr {[[$inst getBBox] yMax] + 2 * [$block getDbUnitsPerMicron]}]
-      }
-      set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-      set branch [odb::dbNet_create $block ${prefix}_net_$index]
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $branch
-      $iterm connect $branch
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      dict set nets [$net getName] 1
-      incr index
     }
+  }
+  set index 0
+  set nets [dict create]
+  foreach pair $chosen {
+    lassign $pair inst iterm
+    set net [$iterm getNet]
+    # the buffer stands just outside the macro, beside the pin; placement legalises it
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set macro [$inst getBBox]
+    set y [expr {[$macro yMin] - 2 * $units}]
+    if {[$box yMin] > ([$macro yMin] + [$macro yMax]) / 2} {
+      set y [expr {[$macro yMax] + 2 * $units}]
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set branch [odb::dbNet_create $block ${prefix}_net_$index]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $iterm connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set nets [$net getName] 1
+    incr index
   }
   return [list $index [dict size $nets]]
 }

@@ -44,7 +44,7 @@ on its pending row, which had nothing under it and is removed. The design is not
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, slow corner (func, bist) | 0 ns | -0.115 ns, 7 of 32,280 endpoints, -0.35 ns in all (route 6: -0.202 ns at 22) | ECO 7b, sign-off |
+| setup slack, slow corner (func, bist) | 0 ns | -0.115 ns, 7 of 32,280 endpoints, -0.35 ns in all (route 6: -0.202 ns at 22); ECO 7c, signed off for timing, routing and clocks only: -0.0075 ns at one endpoint | ECO 7b, sign-off |
 | hold slack, every corner and mode | 0 ns | passes, +0.037 ns at worst (route 6: -0.015 ns in func and -0.132 ns in shift) | ECO 7b, sign-off |
 | electrical | Liberty and SDC limits | 29 SRAM `A_DIN` pins over the 0.595 ns slew limit, worst 0.787 ns (route 6: 41, 1.002 ns); capacitance and fanout pass | ECO 7b, sign-off |
 | clock-pin slew, typical corner | 150 ps | passes (route 6: 200.67 ps at one pin) | ECO 7b, sign-off |
@@ -76,14 +76,16 @@ signoff/pending.
 
 Open, each with its reason in signoff/pending or below:
 
-- Setup and SRAM write-data slew, at ECO 7b's figures (runs/route7.rst). The timing ECO
-  (`make eco`) is now the last stage and its database the final one. Since ECO 7b it also
-  buffers each SRAM data pin on a shared write-data net at the pin, repairs setup on every
-  violating endpoint with 0.1 ns of margin, and writes its database before its closing
-  extraction; that run (ECO 7c) is not signed off in full (its figures are in
-  runs/route7.rst).
-- Routing and DRC of an ECO output written before its extraction: not yet seen in a full
-  sign-off.
+- Setup and SRAM write-data slew. ECO 7b, the last full sign-off: -0.115 ns at 7 endpoints
+  and 29 `A_DIN` pins over their slew limit. ECO 7c, the ECO of 7c8766a (write-data buffers,
+  setup margin, database written before its extraction), signed off for slack, clocks,
+  electrical and routing only: -0.0075 ns at one endpoint, hold passes, 28 `A_DIN` pins
+  still over, since it left the last SRAM of each shared net and the long nets to a single
+  SRAM unbuffered. The ECO now chooses those pins too; that ECO has not been run
+  (runs/route7.rst).
+- Routing and DRC of an ECO output: ECO 7b's failed on the patches that the ECO's write
+  order dropped; ECO 7c's database, written before the extraction, passes sign-off's routing
+  check, and was not run through drc.
 - DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on ECO 7b (780 markers, as in
   route 3, route 4 and route 6).
 - Release 1.0 is made (runs/route6.rst): `make signoff` from a clean checkout of 6da62b9,
