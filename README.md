@@ -110,7 +110,7 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make eco` | timing repair on the routed database into eco.odb, every net routed again; its output is the final database |
 | `make signoff` | the release: every result from committed files, `signoff run` and the project's own checks |
 | `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (about an hour at eight cores) |
-| `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR analysis, and the kit's DRC on two full SRAM layouts at the floorplan's seam |
+| `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR and power analyses, and the kit's DRC on two full SRAM layouts at the floorplan's seam |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
 
 The project's own checks cover what the sign-off command does not measure. Each has been
