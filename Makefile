@@ -15,7 +15,7 @@ export LIB_SLOW LIB_FAST LIB_TYP IO_LIB_SLOW IO_LIB_FAST IO_LIB_TYP SRAM_LIB_SLO
 export DONT_USE CLOCK_PERIOD_PS ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_TO_DIE_UM MACRO_HALO_UM SEAM_GAP_UM KEEPOUT_UM SCAN_CHAINS PLACE_DENSITY THREADS
 export CLONE_SINKS CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER_UM CTS_BUF_DISTANCE_UM CTS_REPAIR_TNS HOLD_MARGIN_NS
-export GRT_ADJUSTMENTS PAD_RING_OFFSET_UM GRT_REPAIR_SETUP GRT_REPAIR_TNS ECO_SETUP_MARGIN_NS DIODE_CELL ANTENNA_MARGIN_PCT FILL_CELLS DRT_END_ITERATION
+export GRT_ADJUSTMENTS PAD_RING_OFFSET_UM GRT_REPAIR_SETUP GRT_REPAIR_TNS ECO_SETUP_MARGIN_NS ECO_EASE_MARGIN_NS ECO_EASE_HOLD_NS DIODE_CELL ANTENNA_MARGIN_PCT FILL_CELLS DRT_END_ITERATION
 export OUT_DIR = $(BUILD)
 
 COMMON  := $(FLOW_DIR)/Makefile.inc $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/scripts/rc.tcl
@@ -97,10 +97,15 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb
 	cp $(BUILD)/eco.def $(BUILD)/final.def
 
 # timing repair on the routed database, with every net routed again
+ECO_SCRIPTS := $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl \
+	$(FLOW_DIR)/scripts/write_data.tcl $(FLOW_DIR)/scripts/hold_delays.tcl $(SDC)
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(BUILD)/routed.odb $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl \
-		$(FLOW_DIR)/scripts/write_data.tcl $(SDC)
-	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco.log $(FLOW_DIR)/scripts/eco.tcl
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_SCRIPTS)
+	ECO_INPUT=routed ECO_NAME=eco $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco.log $(FLOW_DIR)/scripts/eco.tcl
+
+# a second round on the first one's output and its own extraction
+$(BUILD)/eco2.odb: $(BUILD)/eco.odb $(ECO_SCRIPTS)
+	ECO_INPUT=eco ECO_NAME=eco2 $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco2.log $(FLOW_DIR)/scripts/eco.tcl
 
 # GDS: the routed DEF with the cells' layouts, then the seal ring, the front-end fill,
 # the project's Metal1 to Metal5 fill and the kit's top-metal fill, all in the top cell

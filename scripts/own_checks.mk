@@ -15,10 +15,11 @@ gl-mbist:
 four-state:
 	scripts/four_state/run.sh $(BUILD)/synth.v
 
-# the IR analysis gives each segment's current, and the power analysis each instance's own
+# the IR analysis gives each segment's current, and the power analysis each instance's own,
+# both of the build that OWN_DB belongs to
 current-density:
-	signoff run signoff/santolina_corr.toml --only ir,power --out build/ownchecks/ir
-	openroad -python -exit scripts/current_density.py $(OWN_DB) build/ownchecks/ir/ir build/ownchecks/ir/power/instances.tsv
+	signoff run signoff/santolina_corr.toml -D build=$(BUILD) --only ir,power --out $(BUILD)/ownchecks/ir
+	openroad -python -exit scripts/current_density.py $(OWN_DB) $(BUILD)/ownchecks/ir/ir $(BUILD)/ownchecks/ir/power/instances.tsv
 
 # the kit's DRC on two SRAMs back to back at the floorplan's seam
 sram-seam:

@@ -299,15 +299,23 @@ proc gated_flops {gate} {
   return $flops
 }
 
-proc skew_failing_endpoints {block prefix} {
+# Each register or clock gate whose setup slack is under the target is clocked later through
+# sg13g2_buf_4 steps of about 0.12 ns, up to 0.03 ns over the target, as far as the paths
+# that it launches leave 0.1 ns to spare.
+proc skew_failing_endpoints {block prefix {target 0.0}} {
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set step 0.12
   set skewed 0
+  # a later ECO round keeps the names of the earlier one's buffers
   set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  set first $index
 
   # path ends are gathered first, because the next search frees them
   set failing {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
     if {![[$path pin] is_top_level_port]} {
       lappend failing [list [sta::sta_to_db_inst [[$path pin] instance]] [sta::time_sta_ui [$path slack]]]
     }
@@ -329,7 +337,7 @@ proc skew_failing_endpoints {block prefix} {
     }
     set launched [find_timing_paths -path_delay max -from $pins -group_path_count 1]
     set spare [expr {[llength $launched] ? [sta::time_sta_ui [[lindex $launched 0] slack]] - 0.1 : 1.0}]
-    set count [expr {int(ceil((0.03 - $slack) / $step))}]
+    set count [expr {int(ceil(($target + 0.03 - $slack) / $step))}]
     if {$count * $step > $spare} {
       set count [expr {int($spare / $step)}]
     }
@@ -350,7 +358,7 @@ proc skew_failing_endpoints {block prefix} {
       incr skewed
     }
   }
-  return [list $skewed $index]
+  return [list $skewed [expr {$index - $first}]]
 }
 
 # obstructions over the band between the pad ring and the die edge, on every routing layer

@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
-load_corners $build/routed.odb
+# ECO_INPUT is the database repaired and ECO_NAME the round's name: eco on the routed
+# database, then eco2 on eco's output with that output's own extracted parasitics
+set eco_input $::env(ECO_INPUT)
+set eco $::env(ECO_NAME)
+load_corners $build/$eco_input.odb
 set ::clock_tree_built 1
 read_mode_sdc func
 free_scan_enable
@@ -13,8 +17,8 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 
 # parasitics of the routed wires, extracted as sign-off extracts them
 source $::env(FLOW_DIR)/scripts/extract.tcl
-extract_like_signoff $build/eco_parasitics/before
-status "eco: routed [report_stage eco_before]"
+extract_like_signoff $build/${eco}_parasitics/before
+status "$eco: routed [report_stage ${eco}_before]"
 
 # connections and places before the edits
 set block [ord::get_db_block]
@@ -49,9 +53,9 @@ set outer_band [close_outer_band $block]
 # pins alone (EST-0027) and, on route 6, sized an sg13g2_buf_1 for a write-data net that
 # routed at 0.673 pF and 4.24 ns of slew.
 estimate_parasitics -placement
-read_spef -corner slow $build/eco_parasitics/before/slow.spef
-read_spef -corner fast $build/eco_parasitics/before/fast.spef
-status "eco: new nets estimated, extraction kept [report_stage eco_estimated]"
+read_spef -corner slow $build/${eco}_parasitics/before/slow.spef
+read_spef -corner fast $build/${eco}_parasitics/before/fast.spef
+status "$eco: new nets estimated, extraction kept [report_stage ${eco}_estimated]"
 global_route -start_incremental
 
 # Antenna diodes count as loads in repair_design but not at sign-off, so on route 4 it took
@@ -82,8 +86,19 @@ repair_design
 unset_dont_touch $diode_nets
 # Every violating endpoint is worked on, with a margin: routing every net again moved the
 # worst endpoints of route 7 by up to 0.08 ns either way (ECO 7: -0.075 ns before routing,
-# -0.057 after; ECO 7b: a path at -0.04 ns ended at -0.12).
+# -0.057 after; ECO 7b: a path at -0.04 ns ended at -0.12), and ECO 7c's three worst
+# endpoints lost 0.17 to 0.26 ns to it (adder_left[27] of engine 0: +0.158 ns before
+# routing, -0.008 ns after, its wires 10 to 25% more capacitive, at the same total length).
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_NS) -skip_buffering -skip_buffer_removal
+
+# Hold delay cells of the earlier stages on paths near the limit are shortened as far as
+# hold allows: on ECO 7c's database, five on paths to adder_left[27] and its neighbours in
+# engine 0 took the worst endpoint from -0.008 ns to +0.02 ns. The reach is
+# ECO_EASE_MARGIN_NS of setup slack, and a shortened cell keeps ECO_EASE_HOLD_NS of hold
+# slack through it.
+source $::env(FLOW_DIR)/scripts/hold_delays.tcl
+lassign [ease_hold_delays $::env(ECO_EASE_MARGIN_NS) $::env(ECO_EASE_HOLD_NS)] eased kept
+status "$eco: $eased hold delay cells on setup-critical paths shortened, $kept kept for hold"
 
 # A leaf buffer that the tree stage gave the sinks of an inner tree net stood beside the
 # driver until route 7, with the long wire on its own output (168 ps of slew at one flop
@@ -116,14 +131,16 @@ foreach inst [$block getInsts] {
     incr moved_sink_buffers
   }
 }
-status "eco: $moved_sink_buffers leaf buffers moved to their sinks"
+status "$eco: $moved_sink_buffers leaf buffers moved to their sinks"
 
-lassign [skew_failing_endpoints $block clkbuf_eco_skew] skewed skew_buffers
-status "eco: $skewed registers and gates clocked later through $skew_buffers buffers"
+# The endpoints that the sizing leaves under 0.05 ns are clocked later where their own
+# launches allow it (ECO 7c's sizing left its worst endpoint at +0.013 ns before routing).
+lassign [skew_failing_endpoints $block clkbuf_eco_skew 0.05] skewed skew_buffers
+status "$eco: $skewed registers and gates clocked later through $skew_buffers buffers"
 
 source $::env(FLOW_DIR)/scripts/write_data.tcl
 lassign [buffer_shared_sram_inputs $block sg13g2_buf_2 write_data_buffer 150] buffered shared
-status "eco: $buffered SRAM data pins on $shared shared or long nets buffered at the pin"
+status "$eco: $buffered SRAM data pins on $shared shared or long nets buffered at the pin"
 
 # Shift hold at the ports: the chain inputs and the front-end capture flops take their
 # data at the pin while clk_core reaches them about 4 ns later (3.2 ns short on route 4).
@@ -146,6 +163,10 @@ foreach inst [$block getInsts] {
     lappend delayed [$inst findITerm D]
   }
 }
+# a later ECO round finds the lines in place and adds none
+if {[$block findInst shift_hold_0] ne "NULL"} {
+  set delayed {}
+}
 set delay_index 0
 foreach iterm $delayed {
   set inst [$iterm getInst]
@@ -162,7 +183,7 @@ foreach iterm $delayed {
     incr delay_index
   }
 }
-status "eco: [llength $delayed] shift-hold endpoints delayed through $delay_index cells"
+status "$eco: [llength $delayed] shift-hold endpoints delayed through $delay_index cells"
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 detailed_placement
@@ -197,21 +218,21 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-status "eco: $touched nets changed, every net routed again"
+status "$eco: $touched nets changed, every net routed again"
 foreach obstruction $outer_band {
   odb::dbObstruction_destroy $obstruction
 }
 
-set markers [route_detailed eco]
+set markers [route_detailed $eco]
 check_supplies
-status "eco: $markers router markers"
+status "$eco: $markers router markers"
 
 # The database is written before the extraction, which drops the router's patches: ECO 7b,
 # written after it, read 18,575 Min_Area markers on Metal2 to Metal4 at sign-off.
-write_db $build/eco.odb
-write_def $build/eco.def
-status "eco written"
+write_db $build/$eco.odb
+write_def $build/$eco.def
+status "$eco written"
 
-extract_like_signoff $build/eco_parasitics/after
-status "eco: repaired [report_stage eco_after]"
-status "cells: [report_cell_kinds eco]"
+extract_like_signoff $build/${eco}_parasitics/after
+status "$eco: repaired [report_stage ${eco}_after]"
+status "cells: [report_cell_kinds $eco]"

@@ -46,7 +46,12 @@ proc buffer_shared_sram_inputs {block master_name prefix far_um} {
       }
     }
   }
+  # a later ECO round keeps the names of the earlier one's buffers
   set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  set first $index
   set nets [dict create]
   foreach pair $chosen {
     lassign $pair inst iterm
@@ -70,5 +75,5 @@ proc buffer_shared_sram_inputs {block master_name prefix far_um} {
     dict set nets [$net getName] 1
     incr index
   }
-  return [list $index [dict size $nets]]
+  return [list [expr {$index - $first}] [dict size $nets]]
 }
