@@ -85,9 +85,9 @@ routed netlists from three random start states and from all ones (gatesim).
        of ``spi_cs_n``, so each bit has a whole SCLK period.
      - ``test=spi``: reads at the highest SCLK with the master sampling on its rising edge;
        timing run: the ``spi_miso`` maximum-delay path
-     - ``test=spi`` passes in route 6. The ``spi_miso`` path had 9.11 ns of slack against
-       its 14.54 ns bound at the slow corner in route 4's sign-off (not read again in
-       route 6)
+     - ``test=spi`` passes in route 6 and in ECO 7e's sign-off. The ``spi_miso`` path has
+       9.17 ns of slack against its 14.54 ns bound at the slow corner in ECO 7e's sign-off
+       (route 4: 9.11 ns)
    * - DR-7
      - The code pair strip with three channels was 1,849 um wide, but 52% utilization with
        real cell areas gives a core of about 1.72 to 1.78 mm.

@@ -160,3 +160,30 @@ corner in ``func`` unless the row says otherwise.
      - 
      - 0 router markers; routing check passes; drc not run
      - 28 A_DIN slews up to 0.792 ns
+   * - ECO 7d (eco7e.rst)
+     - f64be61's ECO on route 7's routed database
+     - stopped in detailed routing (ECO 7e is the same run with two more steps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ECO 7e (eco7e.rst)
+     - 0e0184c's ECO on route 7's routed database
+     - ECO, streamed, full sign-off run (``--record``)
+     - +0.020 (sign-off, slow); every endpoint passes
+     - 0
+     - 0.036 (func, fast); every mode passes
+     - 
+     - 0 router markers; routing, LVS pass; DRC: NW.b1 780 (``tool:`` row) only
+     - clock pins pass; 1 A_DIN slew at 0.712 ns
+   * - ECO 7f (eco7e.rst)
+     - ECO 7e keeping the wires of unchanged nets
+     - stopped: DRT-1010 at SRAM pin jogs; with SRAM and pad nets rerouted, 1,664,584 violations after the first iteration
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -139,8 +139,9 @@ lassign [skew_failing_endpoints $block clkbuf_eco_skew 0.05] skewed skew_buffers
 status "$eco: $skewed registers and gates clocked later through $skew_buffers buffers"
 
 source $::env(FLOW_DIR)/scripts/write_data.tcl
-lassign [buffer_shared_sram_inputs $block sg13g2_buf_2 write_data_buffer 150] buffered shared
-status "$eco: $buffered SRAM data pins on $shared shared or long nets buffered at the pin"
+set over_slew [sram_data_pins_over_slew]
+lassign [buffer_shared_sram_inputs $block sg13g2_buf_2 write_data_buffer 150 $over_slew] buffered shared
+status "$eco: $buffered SRAM data pins on $shared shared or long nets buffered at the pin ([llength $over_slew] over their slew limit)"
 
 # Shift hold at the ports: the chain inputs and the front-end capture flops take their
 # data at the pin while clk_core reaches them about 4 ns later (3.2 ns short on route 4).

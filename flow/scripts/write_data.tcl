@@ -10,7 +10,31 @@
 # the nets to one SRAM from a buffer across the macro (A_DIN[38] of engine 0's code SRAM,
 # 0.79 ns, from a buffer 490 um away in the middle band): the pins are now chosen first.
 
-proc buffer_shared_sram_inputs {block master_name prefix far_um} {
+# SRAM data pins over their slew limit on the extracted wires, from the timer's own report.
+# ECO 7e left A_DIN[63] of engine 1's state SRAM at 0.712 ns against 0.595: one SRAM, driven
+# by an sg13g2_xnor2_1 110 um away, over the limit since route 7, and repair_design, run
+# first in each ECO, left it as it was.
+proc sram_data_pins_over_slew {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/A_DIN\[[0-9]+\])\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      # the report prints names unescaped; the database keeps the brackets escaped
+      set slash [string last / $name]
+      set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "SRAM data pin $name over its slew limit is not in the database"
+      }
+      lappend pins [list [$inst getName] [string range $name [expr {$slash + 1}] end]]
+    }
+  }
+  return $pins
+}
+
+proc buffer_shared_sram_inputs {block master_name prefix far_um {over_slew {}}} {
   set master [[ord::get_db] findMaster $master_name]
   set units [$block getDbUnitsPerMicron]
   set chosen {}
@@ -41,7 +65,8 @@ proc buffer_shared_sram_inputs {block master_name prefix far_um} {
           set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
         }
       }
-      if {$macro_loads >= 2 || $distance > $far_um * $units} {
+      if {$macro_loads >= 2 || $distance > $far_um * $units 
+          || [list [$inst getName] [[$iterm getMTerm] getName]] in $over_slew} {
         lappend chosen [list $inst $iterm]
       }
     }
