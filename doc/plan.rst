@@ -525,7 +525,10 @@ functional operation no front-end path enters a chain and ``scan_out`` stays low
 The shift hold misses of route 4 come from its clock-tree stage, which repaired shift hold
 with ideal clocks. From 2c63598 on it repairs with propagated clocks (+0.050 ns at that stage
 in route 6). Route 6 misses by 0.132 ns at one chain input after routing, since shift hold is
-not repaired again after the tree stage.
+not repaired again after the tree stage. The timing ECO now puts a line of seven
+``sg13g2_dlygate4sd3_1`` on each chain input and front-end capture flop (15 endpoints), and
+hold passes in every mode and corner in ECO 7b and ECO 7e (+0.036 ns at worst,
+runs/eco7e.rst).
 
 Pads
 ----

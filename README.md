@@ -11,7 +11,7 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 
 ![routed design](runs/routed.png)
 
-The picture is ECO 7b (runs/route7.rst), the last database signed off in full: three engine
+The picture is ECO 7e (runs/eco7e.rst), the last database signed off in full: three engine
 bands with their SRAMs, the middle channel and the empty keep-out at the north-east corner.
 Power straps and fill cells are left out.
 
@@ -34,33 +34,35 @@ ran `signoff run signoff/santolina_corr.toml -j 10 --record` and the project's o
 failed: drc; open: slack, clocks, electrical`; drc failed only on the pending row for TM2.b,
 which had nothing under it and was removed afterwards (a7a4b6f).
 
-ECO 7b is the timing ECO on route 7's routed database (route 7 is the flow of 494b03a; the
-ECO is that of 7c8766a without its write-data buffers, setup margin and write order), streamed
-and signed off in full with `--record` (runs/route7.rst). It ends `SIGNOFF FAIL santolina_corr
-(not signed off): 24 passed; failed: routing, drc, clocks; open: slack, electrical`. Routing
-and most of drc failed on Min_Area markers from router patches that the ECO dropped by
-writing its database after its closing extraction (it now writes before); clocks failed only
-on its pending row, which had nothing under it and is removed. The design is not signed off.
+ECO 7e is the timing ECO of 0e0184c on route 7's routed database (route 7 is the flow of
+494b03a), streamed with its views and signed off in full with `signoff run
+signoff/santolina_corr.toml -D build=<ECO 7e> -j 7 --record` (runs/eco7e.rst). It ends
+`SIGNOFF FAIL santolina_corr (not signed off): 26 passed; failed: slack; open: drc,
+electrical`. Slack failed only on its pending row, which had nothing under it and is removed:
+setup and hold pass at every endpoint. What keeps the design from sign-off is one SRAM
+write-data pin over its slew limit (the ECO now buffers such pins; not yet signed off) and the
+NW.b1 `tool:` row. ECO 7e was made from route 7's database, not from a clean checkout: the
+release run of the present flow is still to be made. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, slow corner (func, bist) | 0 ns | -0.115 ns, 7 of 32,280 endpoints, -0.35 ns in all (route 6: -0.202 ns at 22); ECO 7c, signed off for timing, routing and clocks only: -0.0075 ns at one endpoint | ECO 7b, sign-off |
-| hold slack, every corner and mode | 0 ns | passes, +0.037 ns at worst (route 6: -0.015 ns in func and -0.132 ns in shift) | ECO 7b, sign-off |
-| electrical | Liberty and SDC limits | 29 SRAM `A_DIN` pins over the 0.595 ns slew limit, worst 0.787 ns (route 6: 41, 1.002 ns); capacitance and fanout pass | ECO 7b, sign-off |
-| clock-pin slew, typical corner | 150 ps | passes (route 6: 200.67 ps at one pin) | ECO 7b, sign-off |
-| routing and DRC | no marker | routing: 18,575 Min_Area on Metal2 to Metal4 and 11 Metal2 spacing; DRC: M2.d 75,621, M3.d 14,440, M4.d 5,326, M2.b 5, NW.b1 780; LVS clean (route 6: 0 router markers, DRC NW.b1 780 only) | ECO 7b, sign-off |
-| Liberty views against sign-off | equal | slow view setup -0.115 ns (sign-off -0.1151), fast view hold 0.037 ns (sign-off 0.037257) | ECO 7b, `make views` |
-| dropped samples at peak load | 0 | 0 | route 6, sign-off (bench `test=workload`) |
-| logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,505 | route 6, sign-off |
-| scan chains | six, balanced | 2,557 to 2,558 flops, shift simulation passes | route 6, `make scan-shift` |
-| power on the peak workload, typical corner | (for the grid) | 175.77 mW (route 6: 175.95 mW: internal 137.8, switching 38.1, clock network 56.7, SRAMs 17.4) | ECO 7b, sign-off |
-| static IR drop at peak | 1.6% a rail | 0.63% on VDD (7.56 mV), 0.71% on VSS (8.58 mV) | ECO 7b, sign-off |
-| current density at 1.25 x peak | 70% of the LEF's DC limit | passes: 50.7% on a 0.44 um Metal1 followpin; Metal5 21.7%, vias at most 16.8%; supply pads 24.7 to 38.3 mA. Route 6 read 74.4% before the check judged a cell pin's finger at that cell's own current (runs/route7.rst); with the corrected check route 6 reads 50.7% | ECO 7b, `scripts/current_density.py` on its sign-off's IR and power |
-| March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts | route 6, `make gl-mbist` |
-| four-state reset simulation | no unknown control output | passes | route 6, `make four-state` |
-| line and branch coverage | 90% each | 99.1%, 98.0% | route 6, sign-off |
-| mutants caught | 26 of 30 | 28 of 30, 26 of 30 by the design's own bench alone (control 17 of 20) | route 6, sign-off |
-| DRC, LVS (release) | no marker | LVS clean (24 of 24); DRC: 780 NW.b1 at the SRAM seams only (a black-box artefact of sign-off, clean in `make sram-seam`, which passes); the TM2.b markers of route 4 are gone | route 6, sign-off |
+| setup slack, slow corner (func, bist) | 0 ns | passes, +0.020 ns at worst (ECO 7b: -0.115 ns at 7 endpoints; route 6: -0.202 ns at 22) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| hold slack, every corner and mode | 0 ns | passes, +0.036 ns at worst (route 6: -0.015 ns in func and -0.132 ns in shift) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| electrical | Liberty and SDC limits | 1 SRAM `A_DIN` pin over the 0.595 ns slew limit, 0.712 ns (ECO 7b: 29 up to 0.787 ns; route 6: 41 up to 1.002 ns); capacitance and fanout pass | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| clock-pin slew, typical corner | 150 ps | passes (route 6: 200.67 ps at one pin) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| routing, DRC and LVS | no marker | 0 router markers and the routing check passes; DRC: 780 NW.b1 at the SRAM seams only (the `tool:` row; `make sram-seam` passes); LVS clean (24 of 24) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| Liberty views against sign-off | equal | slow view setup 0.020 ns (sign-off 0.020145), fast view hold 0.036 ns (sign-off 0.036317) | ECO 7e (0e0184c on route 7, 494b03a), `make views` |
+| dropped samples at peak load | 0 | 0 | ECO 7e (0e0184c on route 7, 494b03a), sign-off (bench `test=workload`) |
+| logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,505 | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| scan chains | six, balanced | 2,557 to 2,558 flops (route 6's scan stage, which route 7 shares), shift simulation passes | ECO 7e (0e0184c on route 7, 494b03a), `make scan-shift` |
+| power on the peak workload, typical corner | (for the grid) | 175.88 mW: internal 137.8, switching 38.1, clock network 56.6 (route 6: 175.95 mW) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| static IR drop at peak | 1.6% a rail | 0.63% on VDD (7.56 mV), 0.71% on VSS (8.57 mV) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| current density at 1.25 x peak | 70% of the LEF's DC limit | passes: 50.8% on a 0.44 um Metal1 followpin; Metal5 21.7%, vias at most 16.8%; supply pads 24.7 to 38.3 mA. Route 6 read 74.4% before the check judged a cell pin's finger at that cell's own current (runs/route7.rst) | ECO 7e (0e0184c on route 7, 494b03a), `scripts/current_density.py` on its sign-off's IR and power |
+| March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts | ECO 7e (0e0184c on route 7, 494b03a), `make gl-mbist` |
+| four-state reset simulation | no unknown control output | passes | ECO 7e (0e0184c on route 7, 494b03a) (route 7's synthesized netlist), `make four-state` |
+| line and branch coverage | 90% each | 99.1%, 98.0% | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| mutants caught | 26 of 30 | 28 of 30, 26 of 30 by the design's own bench alone (control 17 of 20) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| release 1.0 | one `make signoff` from a clean checkout | route 6 (6da62b9): `SIGNOFF FAIL ... 24 passed; failed: drc; open: slack, clocks, electrical`, DRC NW.b1 780 only, LVS clean; the present flow has not had its release run | route 6, `make signoff` |
 
 ## Status
 
@@ -76,18 +78,13 @@ signoff/pending.
 
 Open, each with its reason in signoff/pending or below:
 
-- Setup and SRAM write-data slew. ECO 7b, the last full sign-off: -0.115 ns at 7 endpoints
-  and 29 `A_DIN` pins over their slew limit. ECO 7c, the ECO of 7c8766a (write-data buffers,
-  setup margin, database written before its extraction), signed off for slack, clocks,
-  electrical and routing only: -0.0075 ns at one endpoint, hold passes, 28 `A_DIN` pins
-  still over, since it left the last SRAM of each shared net and the long nets to a single
-  SRAM unbuffered. The ECO now chooses those pins too; that ECO has not been run
-  (runs/route7.rst).
-- Routing and DRC of an ECO output: ECO 7b's failed on the patches that the ECO's write
-  order dropped; ECO 7c's database, written before the extraction, passes sign-off's routing
-  check, and was not run through drc.
-- DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on ECO 7b (780 markers, as in
-  route 3, route 4 and route 6).
+- SRAM write-data slew: one `A_DIN` pin at 0.712 ns in ECO 7e, the last full sign-off. The
+  ECO now buffers every SRAM data pin that is still over its limit on the extracted wires.
+  OPEN-ECO2
+- DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on ECO 7b and ECO 7e (780
+  markers, as in route 3, route 4 and route 6); `make sram-seam` stands in and passes.
+- The release run of the present flow: ECO 7e was made on route 7's database, and no
+  `make signoff` from a clean checkout has run the flow with its present ECO.
 - Release 1.0 is made (runs/route6.rst): `make signoff` from a clean checkout of 6da62b9,
   tagged `v1.0`, and `signoff run signoff/santolina_corr.toml --release` on its database,
   which ends `SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: drc, slack,
