@@ -134,7 +134,8 @@ foreach inst [$block getInsts] {
 status "$eco: $moved_sink_buffers leaf buffers moved to their sinks"
 
 # The endpoints that the sizing leaves under 0.05 ns are clocked later where their own
-# launches allow it (ECO 7c's sizing left its worst endpoint at +0.013 ns before routing).
+# launches allow it (ECO 7c's sizing left stage4[51] of engine 1 at +0.024 ns before
+# routing; in ECO 7e this step took it to +0.134 ns).
 lassign [skew_failing_endpoints $block clkbuf_eco_skew 0.05] skewed skew_buffers
 status "$eco: $skewed registers and gates clocked later through $skew_buffers buffers"
 
