@@ -130,7 +130,70 @@ With every net on an SRAM or pad pin routed again as well (1,760 more nets), the
 Metal5, and 353,000 Min_Area), as route 4's ECO had, and the run was stopped. The committed
 ECO routes every net again.
 
-SECOND-ROUND
+ECO 7e2: a second round on ECO 7e's database
+---------------------------------------------
+
+ECO 7e2 is the ECO of this commit's flow run as a second round (``make ... eco2.odb``, the
+ECO on ``eco.odb`` with that database's own extraction) on ECO 7e's database at eight
+threads, with a reach of 0.3 ns for the hold delay cells and 0.1 ns of hold kept through
+them (``ECO_EASE_MARGIN_NS=0.3 ECO_EASE_HOLD_NS=0.1`` on the command line). A first start at
+0.3 ns without the step for SRAM pins over their slew limit was stopped in detailed routing
+once ECO 7e's sign-off showed ``A_DIN[63]``. The run, 06:19 to 07:42:
+
+.. code-block:: text
+
+   status: eco2: routed setup 0.020 ns, TNS 0.0 ns, hold 0.036 ns
+   (repair_design: 1 slew violation, no cell changed; repair_timing: 13 endpoints under the margin, 3 resized, 10 pin swaps, +0.075 ns before routing)
+   status: eco2: 12 hold delay cells on setup-critical paths shortened, 0 kept for hold
+   status: eco2: 0 leaf buffers moved to their sinks
+   status: eco2: 0 registers and gates clocked later through 0 buffers
+   status: eco2: 1 SRAM data pins on 1 shared or long nets buffered at the pin (1 over their slew limit)
+   status: eco2: 0 shift-hold endpoints delayed through 0 cells
+   status: eco2: 248 nets changed, every net routed again
+   status: eco2: 0 router markers
+   status: eco2: repaired setup 0.005 ns, TNS 0.0 ns, hold 0.034 ns
+
+The second round found the steps of the first in place (no leaf buffer, shift line or
+write-data pin added twice). Nine of the twelve delay cells went to ``sg13g2_buf_1``, two to
+``sg13g2_dlygate4sd1_1`` and one to ``sg13g2_dlygate4sd2_1``, each keeping 0.11 to 0.40 ns of
+hold through it. The write-data step
+buffered ``A_DIN[63]``, and the flow's extraction after routing shows no SRAM pin over its
+slew limit. Its reroute took the worst endpoint from +0.020 to +0.005 ns (``stage2[39]`` of
+engine 2, a path with no delay cell): a second round is not better in setup than the first.
+
+Streamed with its views at eight threads, then ``signoff run ... --only
+slack,clocks,electrical,routing -j 8`` (a partial run, no sign-off):
+
+.. code-block:: text
+
+   FAIL  electrical   28 of 29 items passed, 209 s
+           fail pending/*: nothing fails under the pending row santolina_corr:electrical: remove the row
+   PASS  slack        60 of 60 items passed, 210 s
+   PASS  clocks       24 of 24 items passed, 292 s
+   PASS  routing      5 of 5 items passed, 355 s
+   figures: wire_length_um=8.1623e+06 period_ns=7.272 setup_slack_ns=0.004943 hold_slack_ns=0.031897
+
+No pin is over a slew, capacitance or fanout limit any more, so the electrical pending row
+is removed; setup passes at +0.005 ns, hold at +0.032 ns, clock pins and routing pass. A full
+sign-off of ECO 7e2 with ``--record`` was started at 08:13 (FULL-7E2).
+
+ECO 7g: the present ECO as a first round
+----------------------------------------
+
+ECO 7g is the ECO of the present flow (the reach of 0.3 ns and 0.1 ns of hold as defaults,
+SRAM pins over their slew limit buffered) as the one round on route 7's routed database, at
+seven threads from 07:12. Before routing:
+
+.. code-block:: text
+
+   status: eco: 12 hold delay cells on setup-critical paths shortened, 0 kept for hold
+   status: eco: 31 leaf buffers moved to their sinks
+   status: eco: 2 registers and gates clocked later through 3 buffers
+   status: eco: 385 SRAM data pins on 199 shared or long nets buffered at the pin (21 over their slew limit)
+   status: eco: 15 shift-hold endpoints delayed through 105 cells
+   status: eco: 3684 nets changed, every net routed again
+
+ECO-7G
 
 Own checks on ECO 7e
 --------------------
@@ -171,4 +234,12 @@ tree was not routed.
 What was not done
 -----------------
 
-NOT-DONE
+- No ``make signoff`` from a clean checkout ran the present flow; ECO 7d to 7g all start from
+  route 7's routed database, which the flow of 494b03a made.
+- ECO 7d was stopped unfinished; ECO 7f was stopped after its router's first iteration.
+- The tree stage's run above was not taken through global and detailed routing.
+- Keeping the wires of unchanged nets in the ECO (ECO 7f) was not pursued past the two
+  starts above; the reroute of every net stays, with its effect on single paths.
+- ``make current-density`` was not run on ECO 7e; the same script was run on the full
+  sign-off's IR and power outputs of that database.
+- ``.ci/run`` was not run on a clean clone of this commit in this session.
