@@ -91,15 +91,17 @@ route: $(BUILD)/routed.odb
 $(BUILD)/routed.odb: $(BUILD)/grt.odb $(COMMON) $(FLOW_DIR)/scripts/route.tcl
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/route.log $(FLOW_DIR)/scripts/route.tcl
 
-# The timing ECO is the last stage: its database is the final one.
-$(BUILD)/final.odb: $(BUILD)/eco.odb
-	cp $(BUILD)/eco.odb $@
-	cp $(BUILD)/eco.def $(BUILD)/final.def
+# The timing ECO is the last stage, in two rounds: the second round's database is the final
+# one. On route 7 one round ended at +0.020 ns (ECO 7e) and -0.016 ns (ECO 7g) after its
+# reroute, and a second round on ECO 7e's database passed sign-off (ECO 7e2, runs/eco7e.rst).
+$(BUILD)/final.odb: $(BUILD)/eco2.odb
+	cp $(BUILD)/eco2.odb $@
+	cp $(BUILD)/eco2.def $(BUILD)/final.def
 
 # timing repair on the routed database, with every net routed again
 ECO_SCRIPTS := $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl \
 	$(FLOW_DIR)/scripts/write_data.tcl $(FLOW_DIR)/scripts/hold_delays.tcl $(SDC)
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco2.odb
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_SCRIPTS)
 	ECO_INPUT=routed ECO_NAME=eco $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco.log $(FLOW_DIR)/scripts/eco.tcl
 

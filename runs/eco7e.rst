@@ -193,7 +193,23 @@ seven threads from 07:12. Before routing:
    status: eco: 15 shift-hold endpoints delayed through 105 cells
    status: eco: 3684 nets changed, every net routed again
 
-ECO-7G
+.. code-block:: text
+
+   status: eco: 82 antenna violations before round 1
+   status: eco: 13 antenna violations before round 2
+   status: eco: 6 antenna violations before round 3
+   status: eco: 0 router markers
+   status: eco: repaired setup -0.016 ns, TNS -0.0 ns, hold 0.027 ns
+
+(flow extraction, which sign-off has matched within a few picoseconds in every ECO run here;
+ECO 7g was not signed off.) No SRAM pin is over its slew limit; setup misses by 0.016 ns at
+``stage2[40]`` of engine 2, launched by that engine's ``phase[1]``, the same class as ECO
+7e2's worst endpoint, which has no delay cell and which the sizing does not improve. One
+round ended at +0.020 ns (ECO 7e) and at -0.016 ns (ECO 7g) after its reroute; the flow now
+runs two rounds, as ECO 7e2 did (its first round was 0e0184c's ECO, without the 0.3 ns reach
+and the step for pins over their slew limit), and its second round's database is the final
+one. The ``phase[1]`` paths of each engine's loop carry the class; duplicating that register
+by consumer group in the RTL is the fix at its cause and has not been made.
 
 Own checks on ECO 7e
 --------------------

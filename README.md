@@ -105,7 +105,7 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make ci` | the test command: model tests, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into build/santolina_corr |
 | `make route gds views` | clock tree, global and detailed route with antenna repair, the sealed and filled GDS, and the hand-off views (netlist, LEF, SPEF and Liberty for each corner, SDC for each mode, pinout and bonding list) |
-| `make eco` | timing repair on the routed database into eco.odb, every net routed again; its output is the final database |
+| `make eco` | timing repair on the routed database in two rounds (eco.odb, then eco2.odb on it), every net routed again in each; the second round's output is the final database |
 | `make signoff` | the release: every result from committed files, `signoff run` and the project's own checks |
 | `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (about an hour at eight cores) |
 | `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR and power analyses, and the kit's DRC on two full SRAM layouts at the floorplan's seam |
