@@ -187,3 +187,21 @@ corner in ``func`` unless the row says otherwise.
      - 
      - 
      - 
+   * - ECO 7e2 (eco7e.rst)
+     - 2767c29's second ECO round on ECO 7e's database
+     - second ECO round, streamed, full sign-off run (``--record``)
+     - +0.005 (sign-off, slow); every endpoint passes
+     - 0
+     - 0.032 (func, fast); every mode passes
+     - 
+     - 0 router markers; routing, LVS pass; DRC see eco7e.rst
+     - clock pins pass; no pin over a slew, capacitance or fanout limit
+   * - ECO 7g (eco7e.rst)
+     - 2767c29's ECO as one round on route 7's routed database
+     - ECO (not streamed, not signed off)
+     - -0.016 (flow's extraction, slow)
+     - -0.0
+     - 0.027 (flow's extraction, func, fast)
+     - 
+     - 0 router markers
+     - no SRAM pin over its slew limit in the flow's extraction

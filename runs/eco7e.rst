@@ -175,7 +175,30 @@ slack,clocks,electrical,routing -j 8`` (a partial run, no sign-off):
 
 No pin is over a slew, capacitance or fanout limit any more, so the electrical pending row
 is removed; setup passes at +0.005 ns, hold at +0.032 ns, clock pins and routing pass. A full
-sign-off of ECO 7e2 with ``--record`` was started at 08:13 (FULL-7E2).
+sign-off of ECO 7e2 (``signoff run ... -D build=<ECO 7e2> -j 8 --record``) was started at
+08:13. When this record was written (09:36) every check but drc had ended, and each passed:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 512 s
+   PASS  slack        60 of 60 items passed, 514 s
+   PASS  power        5 of 5 items passed, 692 s
+   PASS  clocks       24 of 24 items passed, 842 s
+   PASS  routing      5 of 5 items passed, 950 s
+   PASS  ir           2 of 2 items passed, 1015 s
+   PASS  gatesim      22 of 22 items passed, 1034 s
+   PASS  rtl          7 of 7 items passed, 1414 s
+   PASS  mutants      2 of 2 items passed, 1751 s
+   PASS  lvs          24 of 24 items passed, 1836 s
+   (and lock, design, size, structure, placement, antenna, coverage, crossings, equiv, bench,
+   macros, parasitics, corners, exceptions, constrained, sdc, grid)
+
+Its drc check was still running, so it has no verdict here and nothing from it is in
+runs/signoff.csv; drc has found only the NW.b1 ``tool:`` row's 780 markers in every full
+sign-off since route 3, but that is not a result of this run. The own checks on ECO 7e2's
+database: ``SCAN PASS``, ``GL-MBIST PASS``, and ``CURRENT DENSITY PASS: worst 50.8%`` (the
+script on this sign-off's IR and power outputs); four-state and sram-seam are those of ECO 7e
+(same synthesized netlist; the seam check does not read the database).
 
 ECO 7g: the present ECO as a first round
 ----------------------------------------
@@ -258,4 +281,4 @@ What was not done
   starts above; the reroute of every net stays, with its effect on single paths.
 - ``make current-density`` was not run on ECO 7e; the same script was run on the full
   sign-off's IR and power outputs of that database.
-- ``.ci/run`` was not run on a clean clone of this commit in this session.
+- ``.ci/run`` passed on a clean clone of 2767c29 with an empty HOME (23 min 52 s); later commits change records only.
