@@ -194,7 +194,7 @@ corner in ``func`` unless the row says otherwise.
      - 0
      - 0.032 (func, fast); every mode passes
      - 
-     - 0 router markers; routing, LVS pass; DRC see eco7e.rst
+     - 0 router markers; routing, LVS pass; DRC: NW.b1 780 (``tool:`` row) only; SIGNOFF OPEN, 28 passed
      - clock pins pass; no pin over a slew, capacitance or fanout limit
    * - ECO 7g (eco7e.rst)
      - 2767c29's ECO as one round on route 7's routed database

@@ -176,7 +176,7 @@ slack,clocks,electrical,routing -j 8`` (a partial run, no sign-off):
 No pin is over a slew, capacitance or fanout limit any more, so the electrical pending row
 is removed; setup passes at +0.005 ns, hold at +0.032 ns, clock pins and routing pass. A full
 sign-off of ECO 7e2 (``signoff run ... -D build=<ECO 7e2> -j 8 --record``) was started at
-08:13. When this record was written (09:36) every check but drc had ended, and each passed:
+08:13. It ended at 09:41 (drc 5,224 s):
 
 .. code-block:: text
 
@@ -187,17 +187,16 @@ sign-off of ECO 7e2 (``signoff run ... -D build=<ECO 7e2> -j 8 --record``) was s
    PASS  routing      5 of 5 items passed, 950 s
    PASS  ir           2 of 2 items passed, 1015 s
    PASS  gatesim      22 of 22 items passed, 1034 s
-   PASS  rtl          7 of 7 items passed, 1414 s
-   PASS  mutants      2 of 2 items passed, 1751 s
    PASS  lvs          24 of 24 items passed, 1836 s
-   (and lock, design, size, structure, placement, antenna, coverage, crossings, equiv, bench,
-   macros, parasitics, corners, exceptions, constrained, sdc, grid)
+   OPEN  drc          3 of 4 items passed, 5224 s
+           fail rule/NW.b1: 780 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' ... [open: tool: ...]
+   figures: ... power_mw=175.88 period_ns=7.272 setup_slack_ns=0.004943 hold_slack_ns=0.031897 ...
+   SIGNOFF OPEN santolina_corr (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
 
-Its drc check was still running, so it has no verdict here and nothing from it is in
-runs/signoff.csv; drc has found only the NW.b1 ``tool:`` row's 780 markers in every full
-sign-off since route 3, but that is not a result of this run. The own checks on ECO 7e2's
-database: ``SCAN PASS``, ``GL-MBIST PASS``, and ``CURRENT DENSITY PASS: worst 50.8%`` (the
-script on this sign-off's IR and power outputs); four-state and sram-seam are those of ECO 7e
+Every check passes but drc, which is open only on the NW.b1 ``tool:`` row (780 markers at the
+SRAM seams; its stand-in ``make sram-seam`` passes). The own checks on ECO 7e2's database:
+``SCAN PASS``, ``GL-MBIST PASS``, and ``CURRENT DENSITY PASS: worst 50.8%`` (the script on
+this sign-off's IR and power outputs); four-state and sram-seam are those of ECO 7e
 (same synthesized netlist; the seam check does not read the database).
 
 ECO 7g: the present ECO as a first round

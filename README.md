@@ -11,7 +11,7 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 
 ![routed design](runs/routed.png)
 
-The picture is ECO 7e (runs/eco7e.rst), the last database signed off in full: three engine
+The picture is ECO 7e2 (runs/eco7e.rst), the last database signed off in full: three engine
 bands with their SRAMs, the middle channel and the empty keep-out at the north-east corner.
 Power straps and fill cells are left out.
 
@@ -81,9 +81,9 @@ Open, each with its reason in signoff/pending or below:
 - SRAM write-data slew: one `A_DIN` pin at 0.712 ns in ECO 7e, the last full sign-off. The
   ECO now buffers every SRAM data pin that is still over its limit on the extracted wires:
   ECO 7e2, a second round on ECO 7e's database, passes electrical, slack (+0.005 ns), clocks
-  and routing in a partial sign-off, and its full sign-off had passed every check but drc,
-  still running, when this was written (runs/eco7e.rst). The flow now runs the ECO in two
-  rounds.
+  and routing, and its full sign-off ends `SIGNOFF OPEN santolina_corr (not signed off): 28
+  passed; open: drc`, drc open only on the NW.b1 `tool:` row (runs/eco7e.rst). It was not
+  made from a clean checkout. The flow now runs the ECO in two rounds.
 - DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on ECO 7b and ECO 7e (780
   markers, as in route 3, route 4 and route 6); `make sram-seam` stands in and passes.
 - The release run of the present flow: ECO 7e was made on route 7's database, and no
