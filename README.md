@@ -46,11 +46,11 @@ release run of the present flow is still to be made. The design is not signed of
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, slow corner (func, bist) | 0 ns | passes, +0.020 ns at worst (ECO 7b: -0.115 ns at 7 endpoints; route 6: -0.202 ns at 22) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| hold slack, every corner and mode | 0 ns | passes, +0.036 ns at worst (route 6: -0.015 ns in func and -0.132 ns in shift) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| electrical | Liberty and SDC limits | 1 SRAM `A_DIN` pin over the 0.595 ns slew limit, 0.712 ns (ECO 7b: 29 up to 0.787 ns; route 6: 41 up to 1.002 ns); capacitance and fanout pass | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| setup slack, slow corner (func, bist) | 0 ns | passes, +0.005 ns at worst (ECO 7e: +0.020 ns; ECO 7b: -0.115 ns at 7 endpoints; route 6: -0.202 ns at 22) | ECO 7e2 (2767c29's second round on ECO 7e), sign-off |
+| hold slack, every corner and mode | 0 ns | passes, +0.032 ns at worst (route 6: -0.015 ns in func and -0.132 ns in shift) | ECO 7e2 (2767c29's second round on ECO 7e), sign-off |
+| electrical | Liberty and SDC limits | passes (ECO 7e: 1 SRAM `A_DIN` pin at 0.712 ns; route 6: 41 up to 1.002 ns) | ECO 7e2 (2767c29's second round on ECO 7e), sign-off |
 | clock-pin slew, typical corner | 150 ps | passes (route 6: 200.67 ps at one pin) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| routing, DRC and LVS | no marker | 0 router markers and the routing check passes; DRC: 780 NW.b1 at the SRAM seams only (the `tool:` row; `make sram-seam` passes); LVS clean (24 of 24) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
+| routing, DRC and LVS | no marker | 0 router markers and the routing check passes; DRC: 780 NW.b1 at the SRAM seams only (the `tool:` row; `make sram-seam` passes); LVS clean (24 of 24) | ECO 7e2 (2767c29's second round on ECO 7e), sign-off |
 | Liberty views against sign-off | equal | slow view setup 0.020 ns (sign-off 0.020145), fast view hold 0.036 ns (sign-off 0.036317) | ECO 7e (0e0184c on route 7, 494b03a), `make views` |
 | dropped samples at peak load | 0 | 0 | ECO 7e (0e0184c on route 7, 494b03a), sign-off (bench `test=workload`) |
 | logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,505 | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
