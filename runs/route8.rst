@@ -1,0 +1,66 @@
+Route 8: the release run of the present flow
+============================================
+
+Route 8 is one ``make signoff`` from a clean checkout of 55b42b6: ``git clone`` of the
+repository into an empty folder, ``build`` a link to an empty folder, then ``make signoff
+THREADS=12``. It rebuilt every result from committed files (synthesis, floorplan, scan,
+power grid, placement, tree, global and detailed route, the timing ECO in two rounds, the
+sealed and filled GDS and the views), ran ``signoff run signoff/santolina_corr.toml -j 12
+--record`` and the project's own checks. It started at 14:12:33 on this machine.
+
+An earlier start of the same run, from a clean clone of the same commit at the same thread
+count, was ended by a restart of the machine during its second ECO round, with nothing of it
+kept but the status lines read while it ran. Where the two reached the same stage, the
+figures are compared below: at a fixed thread count the flow repeats exactly.
+
+Stages
+------
+
+Synthesis, floorplan, scan, power grid and placement came out as in route 7, to the last
+cell (after placement's repair: logic 67,936, repair buffers 8,131, gain buffers 7,061). The
+tree stage places each leaf buffer of an inner tree net at its sinks (7c8766a), which route
+7's tree did not. Every status line below is the same, figure for figure, as in the earlier
+start that the restart ended.
+
+.. code-block:: text
+
+   status: after the tree: setup -0.716 ns, TNS -58.8 ns, hold -1.806 ns
+   status: useful skew: 45 registers and gates clocked later through 123 buffers: setup -0.080 ns, TNS -0.7 ns, hold -1.805 ns
+   status: func repaired: setup -0.083 ns, TNS -1.2 ns, hold -0.187 ns
+   status: shift hold repaired: setup 6.662 ns, TNS 0.0 ns, hold 0.050 ns
+   status: global route: 0 congested regions left
+   status: global route: setup -1.540 ns, TNS -631.2 ns, hold -0.205 ns
+   status: global route repaired: setup -0.345 ns, TNS -1.6 ns, hold 0.037 ns
+   status: route: 52 antenna violations before round 1
+   status: route: 8 antenna violations before round 2
+   status: route: 1 antenna violations before round 3
+   status: detailed route written: 0 router markers
+   status: eco: routed setup -0.411 ns, TNS -3.9 ns, hold -0.016 ns
+
+The routed database, timed on the ECO's own extraction (the kit's OpenRCX rules, the
+capacitance scaled by 1.12 at the slow corner, as sign-off extracts), misses setup by
+0.411 ns at its worst and at 26 endpoints, launched by four registers: engine 2's
+``bus_address_held[1]`` (18 endpoints), engine 1's ``u_loop.s3_result[36]`` (5), engine 1's
+``u_dump.restore_channel[1]`` (2) and engine 2's ``u_loop.phase[1]`` (1). The two worst groups
+were read with ``report_checks
+-format full_clock_expanded`` on that extraction (a script outside the repository, on the
+routed database of this run):
+
+- Engine 1's loop, ``s3_result[36]`` to ``stage4[48..51]`` (-0.411 ns at worst). The launch
+  clock arrives at 4.071 ns and the capture clock at 3.189 ns (early, after the 0.166 ns
+  reconvergence credit), so 0.88 ns of skew stands against the path. Most of it is one
+  inner net of the register tree: ``clkbuf_8_176_0_core_clk_regs`` (sg13g2_buf_8) drives
+  0.370 pF at a slew of 0.284 ns, and the leaf buffer behind it then takes 0.423 ns, against
+  0.14 to 0.16 ns for a leaf elsewhere. The net is long because the tree stage moves each
+  leaf buffer to its sinks, which lengthens the net above it. The launching register's Q
+  drives 0.222 pF to its first gain buffer (0.843 ns).
+- Engine 2's bus decode, ``bus_address_held[1]`` to ``flip28`` and ``flip_field`` (-0.315
+  ns at worst). A hold delay cell (``hold18764``, sg13g2_dlygate4sd3_1, 0.648 ns) sits on
+  the trunk of the net right after the register's Q, so every load, the setup-critical
+  ones too, pays its delay for the hold need of one of them.
+
+The ECO's first round closes both: it shortens the hold delay cells on setup-critical paths,
+sizes and buffers the rest, and routes every net again.
+
+This record is written while the run goes on: the ECO rounds, the GDS and views, the
+sign-off and the own checks follow here as they end.
