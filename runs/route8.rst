@@ -59,8 +59,39 @@ routed database of this run):
   the trunk of the net right after the register's Q, so every load, the setup-critical
   ones too, pays its delay for the hold need of one of them.
 
-The ECO's first round closes both: it shortens the hold delay cells on setup-critical paths,
-sizes and buffers the rest, and routes every net again.
+ECO rounds
+----------
 
-This record is written while the run goes on: the ECO rounds, the GDS and views, the
-sign-off and the own checks follow here as they end.
+.. code-block:: text
+
+   status: eco: routed setup -0.411 ns, TNS -3.9 ns, hold -0.016 ns
+   status: eco: 14 hold delay cells on setup-critical paths shortened, 1 kept for hold
+   status: eco: 0 leaf buffers moved to their sinks
+   status: eco: 5 registers and gates clocked later through 18 buffers
+   status: eco: 386 SRAM data pins on 196 shared or long nets buffered at the pin (19 over their slew limit)
+   status: eco: 15 shift-hold endpoints delayed through 105 cells
+   status: eco: 3674 nets changed, every net routed again
+   status: eco: 78 antenna violations before round 1
+   status: eco: 21 antenna violations before round 2
+   status: eco: 4 antenna violations before round 3
+   status: eco: 0 router markers
+   status: eco: repaired setup 0.004 ns, TNS 0.0 ns, hold 0.019 ns
+   status: cells: logic 68427, repair buffers 8610, gain buffers 7043, hold buffers 2761, clock 4970, tie 1193, fill and antenna 119343, macros 317
+   status: eco2: routed setup 0.004 ns, TNS 0.0 ns, hold 0.019 ns
+   status: eco2: 6 hold delay cells on setup-critical paths shortened, 2 kept for hold
+   status: eco2: 0 leaf buffers moved to their sinks
+   status: eco2: 0 registers and gates clocked later through 0 buffers
+   status: eco2: 0 SRAM data pins on 0 shared or long nets buffered at the pin (0 over their slew limit)
+   status: eco2: 0 shift-hold endpoints delayed through 0 cells
+   status: eco2: 121 nets changed, every net routed again
+
+The first round closes setup on the flow's sign-off-like extraction (+0.004 ns, from
+-0.411 ns) and keeps hold (+0.019 ns). Its antenna loop stops after three rounds with 4
+violations before the third; the check after the third round (``reports/eco_antennas.rpt``)
+still finds two nets over the cumulative ratio of 200 on Metal3, 385.5 and 288.1, both
+nets into an SRAM write-data buffer that the round had added (``net19084`` into
+``write_data_buffer_263/A``, ``net19097`` into ``write_data_buffer_11/A``). The
+flow prints no status line for that last check, so its count shows only in the report: a
+weakness of the flow, listed below. The second round starts from the first round's database
+and extraction.
+
