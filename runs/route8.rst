@@ -84,6 +84,15 @@ ECO rounds
    status: eco2: 0 SRAM data pins on 0 shared or long nets buffered at the pin (0 over their slew limit)
    status: eco2: 0 shift-hold endpoints delayed through 0 cells
    status: eco2: 121 nets changed, every net routed again
+   status: eco2: 39 antenna violations before round 1
+   status: eco2: 1 antenna violations before round 2
+   status: eco2: 0 antenna violations before round 3
+   status: eco2: 0 router markers
+   status: eco2: repaired setup -0.001 ns, TNS -0.0 ns, hold 0.045 ns
+   status: cells: logic 68427, repair buffers 8610, gain buffers 7043, hold buffers 2771, clock 4970, tie 1193, fill and antenna 119403, macros 317
+   status: views: slow Liberty written, setup -0.001 ns, hold 0.145 ns
+   status: views: typical Liberty written, setup 2.668 ns, hold 0.089 ns
+   status: views: fast Liberty written, setup 4.171 ns, hold 0.045 ns
 
 The first round closes setup on the flow's sign-off-like extraction (+0.004 ns, from
 -0.411 ns) and keeps hold (+0.019 ns). Its antenna loop stops after three rounds with 4
@@ -95,3 +104,16 @@ flow prints no status line for that last check, so its count shows only in the r
 weakness of the flow, listed below. The second round starts from the first round's database
 and extraction.
 
+The second round leaves the design 1 ps short on its own extraction. It sized the paths
+within its 0.1 ns margin and shortened six hold cells, then routed every net again, and the
+new wires took 0.061 ns from one path that it had not repaired: the FIFO's
+``u_fifo.rotation_phase[0]`` to ``u_fifo.sample_count[19]``, at +0.06 ns before the round
+(``reports/eco2_before.rpt``) and -0.001 ns after it (``reports/eco2_after.rpt``). On that
+path the register's Q drives 0.222 pF to its gain buffer (0.783 ns), and that buffer
+(``gain5209``, sg13g2_buf_16) drives 0.487 pF into an SRAM wall buffer. The round judges its
+edits on estimates for the nets it changed and then routes every net again, so a path inside
+the margin can lose more than its headroom when the router moves the wires around it. The
+antenna loop of the second round ends clean (0 violations before its third pass).
+
+This record is written while the run goes on: the sign-off and the own checks follow here
+as they end.
