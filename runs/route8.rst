@@ -106,7 +106,7 @@ and extraction.
 
 The second round leaves the design 1 ps short on its own extraction. It sized the paths
 within its 0.1 ns margin and shortened six hold cells, then routed every net again, and the
-new wires took 0.061 ns from one path that it had not repaired: the FIFO's
+new wires took about 0.06 ns from one path: the FIFO's
 ``u_fifo.rotation_phase[0]`` to ``u_fifo.sample_count[19]``, at +0.06 ns before the round
 (``reports/eco2_before.rpt``) and -0.001 ns after it (``reports/eco2_after.rpt``). On that
 path the register's Q drives 0.222 pF to its gain buffer (0.783 ns), and that buffer
