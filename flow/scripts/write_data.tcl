@@ -14,13 +14,16 @@
 # ECO 7e left A_DIN[63] of engine 1's state SRAM at 0.712 ns against 0.595: one SRAM, driven
 # by an sg13g2_xnor2_1 110 um away, over the limit since route 7, and repair_design, run
 # first in each ECO, left it as it was.
+# Route 8's sign-off read A_WEN of engine 1's code SRAM at 0.600 ns against 0.595 ns, over
+# its limit on the routed wires and after both rounds in the flow's own report, which this
+# list took for data pins alone: every SRAM input pin over its limit is listed now.
 proc sram_data_pins_over_slew {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+/A_DIN\[[0-9]+\])\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    if {[regexp {^(\S+/A_[A-Z_]+(\[[0-9]+\])?)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       # the report prints names unescaped; the database keeps the brackets escaped
       set slash [string last / $name]
       set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
@@ -44,7 +47,8 @@ proc buffer_shared_sram_inputs {block master_name prefix far_um {over_slew {}}} 
     }
     foreach iterm [$inst getITerms] {
       # the BIST write data, broadcast to up to eight SRAMs, met the limit in route 7
-      if {![string match {A_DIN*} [[$iterm getMTerm] getName]]} {
+      set over [expr {[list [$inst getName] [[$iterm getMTerm] getName]] in $over_slew}]
+      if {![$iterm isInputSignal] || (![string match {A_DIN*} [[$iterm getMTerm] getName]] && !$over)} {
         continue
       }
       set net [$iterm getNet]
@@ -65,8 +69,7 @@ proc buffer_shared_sram_inputs {block master_name prefix far_um {over_slew {}}} 
           set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
         }
       }
-      if {$macro_loads >= 2 || $distance > $far_um * $units 
-          || [list [$inst getName] [[$iterm getMTerm] getName]] in $over_slew} {
+      if {$macro_loads >= 2 || $distance > $far_um * $units || $over} {
         lappend chosen [list $inst $iterm]
       }
     }
