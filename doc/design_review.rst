@@ -75,7 +75,7 @@ routed netlists from three random start states and from all ones (gatesim).
        in; assertion on the macro pins in ``state_sram`` and ``code_sram``, held through
        ``rst_n``
      - both runs pass in route 6 and route 8, with the assertions on in the RTL runs. ``make gl-mbist``
-       passes on route 6's final netlist (nine SRAMs, four start states)
+       passes on route 6's and route 8's final netlists (nine SRAMs, four start states)
    * - DR-6
      - At 17 MHz SCLK the slave changed MISO after the launching edge plus two
        synchronizer stages and an edge detect, so MISO settled about 27.6 ns into a 29.1 ns
@@ -124,7 +124,8 @@ routed netlists from three random start states and from all ones (gatesim).
      - first synthesis: the flop count in the runs table; scan chain lengths in the
        floorplan check
      - the count came out higher still, 14,954 flops at the first synthesis and 15,428 in
-       route 6, in chains of 2,557 and 2,558 (``make scan-shift`` passes). The plan carries
+       route 6 and route 8, in chains of 2,557 and 2,558 (``make scan-shift`` passes on
+       both). The plan carries
        these figures
    * - DR-11
      - E0's west channel ran into E1's state SRAM, which covered it, so the channels were

@@ -14,8 +14,8 @@ Pinout
 The bonding list is ``doc/pinout.csv``. ``make views`` writes it from the routed database
 that the GDS is streamed from, so it holds the pad order, the pad cell, the direction, the
 drive and the bond-pad centre of every pad as built, in um from the die's south-west
-corner. The file in the repository was written from route 4, and route 6 (the release
-run) wrote it again unchanged. Pads are listed
+corner. The file in the repository was written from route 4, and route 6 and route 8
+(the release runs) wrote it again unchanged. Pads are listed
 counter-clockwise from the south-west corner, side by side. The bond-pad centres lie 105 um
 inside the die edge, and the first of each side 406 um from its corner. Each supply pad is
 named by its side and its position among the supply pads of that side
@@ -147,7 +147,7 @@ in operation, where gates at both ends of every chain hold ``scan_out`` low.
      - content
    * - scan
      - ``test_mode``, ``scan_en``, ``clk_core``, ``fe_data[5:0]`` in, ``scan_out[5:0]`` out
-     - six chains, five of 2,558 flops and one of 2,557 in route 6; the 81 TAP flops are off
+     - six chains, five of 2,558 flops and one of 2,557 in route 6 and route 8; the 81 TAP flops are off
        the chains
    * - TAP
      - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``
@@ -159,8 +159,8 @@ in operation, where gates at both ends of every chain hold ``scan_out`` low.
        with done, running and one fail bit per SRAM (interface specification, JTAG)
 
 No test patterns are delivered with the design. The chains were checked by a shift
-simulation of route 6's final netlist (``make scan-shift``, 43,499 shift cycles through all
-six chains), and the MBIST through the TAP by a simulation of the same netlist
+simulation of route 6's and route 8's final netlists (``make scan-shift``, 43,499 shift cycles through all
+six chains), and the MBIST through the TAP by a simulation of the same netlists
 (``make gl-mbist``, done with no fail from four start states).
 
 Supplies
@@ -169,18 +169,19 @@ Supplies
 VDD and VSS feed the core through six pads each, two on the east and north sides and one
 on the west and south sides. IOVDD and IOVSS feed the pad ring through three pads each.
 
-Route 6, the release run, draws 175.95 mW on the peak workload at the typical corner
-(1.2 V), about 147 mA a rail: internal 137.8 mW, switching 38.1 mW, clock network 56.7 mW,
-SRAMs 17.4 mW. Its sign-off finds a static drop of 7.48 mV (0.62%) on VDD and 8.84 mV
-(0.74%) on VSS at that load, against 1.6%, and ``make current-density`` on that analysis
-gives the pad currents below at 1.25 times peak. In the release run the same check failed
-at 74.4% of the technology LEF's DC limit on one 0.26 um Metal1 VSS shape inside a cell at
-(765.4, 1541.9) um, against 70%. That shape is a finger of the cell's own VSS pin, through
-which the analysis strings the followpin's current; the check now judges such a finger at
-the cell's own current, and on the release run's analysis it reads 50.7% on a 0.44 um
-followpin (runs/route7.rst). The other layers reach at most 21.7% (Metal5) and the vias
-16.8% (TopVia1). The SRAMs' share of these figures is an estimate (design plan, Power grid).
-IOVDD and IOVSS currents were not analyzed.
+Route 8, the release run, draws 176.09 mW on the peak workload at the typical corner
+(1.2 V), about 147 mA a rail: internal 137.9 mW, switching 38.2 mW, leakage 0.03 mW; by
+group, the clock network 56.8 mW (the buffers and gates that sign-off's power analysis groups
+as clock) and the SRAMs 17.4 mW. Its sign-off finds a static drop of 7.63 mV (0.64%) on VDD
+and 8.65 mV (0.72%) on VSS at that load, against 1.6%. ``make current-density`` on that
+analysis gives, at 1.25 times peak and against 70% of the technology LEF's DC limit: Metal1
+50.7% on a 0.44 um VSS followpin at (1110.4, 2207.5) um, Metal2 7.8%, Metal3 4.9%, Metal4
+16.5%, Metal5 21.7%, TopMetal1 12.2%, TopMetal2 10.1%, and the vias at most 16.8% (TopVia1),
+10.8% (TopVia2) and 9.9% (Via1 to Via4), with the pad currents below. The check judges a link
+on a row cell's pin off the grid at that cell's own current (design plan, Power grid). The
+SRAMs' share of these figures is an estimate (design plan, Power grid). IOVDD and IOVSS
+currents were not analyzed. Route 6, the first release run, drew 175.95 mW with 0.62% and
+0.74% of drop.
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +194,10 @@ IOVDD and IOVSS currents were not analyzed.
      - 33.9
    * - south
      - 30.1
-     - 38.3
+     - 38.4
    * - east (``_0``, ``_1``)
-     - 34.0, 30.6
-     - 32.1, 24.7
+     - 34.1, 30.6
+     - 32.2, 24.7
    * - north (``_0``, ``_1``)
      - 35.3, 25.3
      - 25.3, 28.8
@@ -212,40 +213,27 @@ grid's TopMetal1 and TopMetal2 stripes cross it, with no vias down.
 Known limits
 ------------
 
-Route 6, the release run, is not signed off. Its sign-off ends ``SIGNOFF FAIL`` with the
-items below, each listed with its cause in ``signoff/pending`` (drc failed only on a pending
-row that had nothing under it, removed since). The timing ECO is not part of the final
-database.
+Route 8, the release run, is not signed off. Its sign-off ends ``SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: slack, electrical; open: drc; not applicable: lock, frozen, rebuilt, levels, faults, record`` with the
+items below, each listed with its cause in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - route 6
+     - route 8
      - effect at the pins
    * - setup, slow corner, ``func`` and ``bist``
-     - -0.202 ns at 22 of 32,280 endpoints (-1.57 ns in all), in the dump unit, the
-       error-injection decode and the accumulator of the engines
-     - the core is not timed clean at 137.5 MHz at the slow corner
-   * - hold, ``shift``
-     - -0.132 ns from ``fe_data[0]`` to the first flop of its chain (1 endpoint, 3 at the
-       fast corner)
-     - scan shift is not timed clean at that chain input
-   * - hold, fast corner, ``func`` and ``bist``
-     - -0.015 ns at one SRAM write-data pin
-     - a code write into engine 0's state SRAM is not timed clean at the fast corner
+     - -0.001004 ns at 1 of 32,280 endpoints, in the FIFO's sample counter
+       (``u_fifo.rotation_phase[0]`` to ``u_fifo.sample_count[19]``)
+     - the core is not timed clean at 137.5 MHz at the slow corner, by 1 ps on one path
    * - electrical
-     - 41 SRAM ``A_DIN`` pins over the 0.595 ns slew limit, up to 1.002 ns on the code
-       memories' write data
-     - none at the pins
-   * - clock pin slew, typical corner
-     - 200.67 ps at one pin against 150 ps
-     - none at the pins
-   * - current density, 1.25 times peak
-     - 74.4% of the DC limit on one Metal1 shape, against 70%, in the release run; 50.7% with
-       the check corrected for cell pins (runs/route7.rst)
-     - none at the pins
+     - ``A_WEN`` of engine 1's code-data SRAM at 0.6003 ns of slew against the macro's
+       0.5952 ns at the slow corner
+     - none at the pins; the write-enable's input slew stands 5 ps over the macro's stated limit
    * - DRC
      - 780 NW.b1 markers at the SRAM seams, which rest on sign-off's black-box SRAM and are
-       clean in the kit's deck on the full layouts
+       clean in the kit's deck on the full layouts (``make sram-seam``)
      - none, if the kit's deck on the full SRAM layouts is taken as the reference
+
+Hold passes in every mode at every corner, and the clock pins, routing, LVS, power, IR drop
+and the checks of function pass in route 8's sign-off.

@@ -506,21 +506,27 @@ functional operation no front-end path enters a chain and ``scan_out`` stays low
    * - figure
      - route 4
      - route 6
+     - route 8
    * - scan flops, TAP flops kept off the chains
+     - 15,347 and 81
      - 15,347 and 81
      - 15,347 and 81
    * - chain lengths
      - five of 2,558 flops and one of 2,557
      - five of 2,558 flops and one of 2,557
+     - five of 2,558 flops and one of 2,557
    * - hold buffers on scan data pins (``SCD``) after global route
      - 64 (route 3: 2,663)
      - 54
+     - 54
    * - shift simulation of the final netlist (``make scan-shift``)
+     - SCAN PASS, 43,499 shift cycles
      - SCAN PASS, 43,499 shift cycles
      - SCAN PASS, 43,499 shift cycles
    * - hold in ``shift`` at sign-off, slow corner
      - -3.16 ns at 14 port endpoints (the chain inputs and the front-end capture flops)
      - -0.132 ns at one endpoint, from ``fe_data[0]`` to the first flop of its chain
+     - passes, +0.145 ns (+0.044 ns at the fast corner), after the ECO's delay lines
 
 The shift hold misses of route 4 come from its clock-tree stage, which repaired shift hold
 with ideal clocks. From 2c63598 on it repairs with propagated clocks (+0.050 ns at that stage
@@ -528,7 +534,8 @@ in route 6). Route 6 misses by 0.132 ns at one chain input after routing, since 
 not repaired again after the tree stage. The timing ECO now puts a line of seven
 ``sg13g2_dlygate4sd3_1`` on each chain input and front-end capture flop (15 endpoints), and
 hold passes in every mode and corner in ECO 7b and ECO 7e (+0.036 ns at worst,
-runs/eco7e.rst).
+runs/eco7e.rst) and in route 8 (+0.044 ns at worst, in shift at the fast corner,
+runs/route8.rst).
 
 Pads
 ----
@@ -825,21 +832,26 @@ the densities at 1.25 times peak.
      - sized for
      - route 4
      - route 6
+     - route 8
    * - static drop at peak
      - 19.2 mV (1.6%)
      - 8.0 mV (0.67%) on VDD, 8.7 mV (0.72%) on VSS
      - 7.48 mV (0.62%) on VDD, 8.84 mV (0.74%) on VSS
+     - 7.63 mV (0.64%) on VDD, 8.65 mV (0.72%) on VSS
    * - supply pad current
      - 60 mA a pad
      - 25.2 to 35.2 mA on VDD pads, 24.4 to 38.2 mA on VSS pads
      - 25.3 to 35.3 mA on VDD pads, 24.7 to 38.3 mA on VSS pads
+     - 25.3 to 35.3 mA on VDD pads, 24.7 to 38.4 mA on VSS pads
    * - pad straps, ring and stripes, TopMetal1 and TopMetal2
      - 16% (straps) to 20% (ring)
      - 12.2% on TopMetal1, 13.3% on TopMetal2
      - 12.2% on TopMetal1, 10.0% on TopMetal2
+     - 12.2% on TopMetal1, 10.1% on TopMetal2
    * - TopVia2
      - 10%
      - 10.2%
+     - 10.8%
      - 10.8%
    * - Metal1
      - 53%
@@ -848,15 +860,18 @@ the densities at 1.25 times peak.
      - 74.4%, a 0.26 um wide shape inside a cell's VSS pin at (765.4, 1541.9) um (runs/route6.rst);
        50.7% on a 0.44 um followpin at (1110.4, 2207.5) um with pin links judged at the
        cell's own current (runs/route7.rst)
+     - 50.7% on a 0.44 um followpin at (1110.4, 2207.5) um, pin links judged at the
+       cell's own current (runs/route8.rst)
    * - via stacks, Metal1 to TopMetal1
      - 8%
      - at most 9.6% on Via1 to Via4; 16.7% on TopVia1, at an SRAM strap over E0's east code
        SRAM
      - at most 8.5% on Via1 to Via4; 16.8% on TopVia1
+     - at most 9.9% on Via1 to Via4; 16.8% on TopVia1
 
 Metal1 stands closest to its limit: 2 points under 70% in route 4, and in route 6 (175.95 mW
 on the peak workload) 4.4 points over it on a cell pin's finger, or 19.3 points under it
-once such a finger is judged at its cell's own current. The SRAMs' share of these figures is
+once such a finger is judged at its cell's own current; route 8 (176.09 mW) reads 50.7%. The SRAMs' share of these figures is
 an estimate, because the kit's SRAM Liberty gives one energy figure per access on each pin
 and no leakage, and of a macro's own grid the drop analysis sees only the Metal4 stripes of
 its abstract. IOVDD and IOVSS are not analyzed, since they feed no core cell.

@@ -205,3 +205,12 @@ corner in ``func`` unless the row says otherwise.
      - 
      - 0 router markers
      - no SRAM pin over its slew limit in the flow's extraction
+   * - route 8 (route8.rst), the release run
+     - 55b42b6, ``make signoff THREADS=12`` from a clean checkout
+     - the ECO in two rounds, streamed with its views; full sign-off (``--record``), own checks
+     - -0.001 (sign-off, slow); 1 of 32,280 endpoints misses
+     - -0.001
+     - +0.044 (shift, fast); every mode passes
+     - 0 congested regions at global route
+     - 0 router markers; routing passes; LVS clean (24 of 24); DRC: NW.b1 780 (``tool:`` row) only; SIGNOFF FAIL, 25 passed
+     - clock pins pass; 1 SRAM A_WEN slew at 0.6003 ns

@@ -94,7 +94,8 @@ ECO rounds
    status: views: typical Liberty written, setup 2.668 ns, hold 0.089 ns
    status: views: fast Liberty written, setup 4.171 ns, hold 0.045 ns
 
-The first round closes setup on the flow's sign-off-like extraction (+0.004 ns, from
+The first round's lines, and the second round's up to its reroute, are the earlier start's
+too. The first round closes setup on the flow's sign-off-like extraction (+0.004 ns, from
 -0.411 ns) and keeps hold (+0.019 ns). Its antenna loop stops after three rounds with 4
 violations before the third; the check after the third round (``reports/eco_antennas.rpt``)
 still finds two nets over the cumulative ratio of 200 on Metal3, 385.5 and 288.1, both
@@ -115,5 +116,237 @@ edits on estimates for the nets it changed and then routes every net again, so a
 the margin can lose more than its headroom when the router moves the wires around it. The
 antenna loop of the second round ends clean (0 violations before its third pass).
 
-This record is written while the run goes on: the sign-off and the own checks follow here
-as they end.
+Sign-off
+--------
+
+``signoff run signoff/santolina_corr.toml -j 12 --record``, as ``make signoff`` calls it, on
+the final database and GDS (sign-off 1.6d). Its lines, with the notes left out and long
+lines cut:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         (the locked limits were not found, so nothing was compared)
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    6 of 6 items passed, 55 s
+   PASS  bench        16 of 16 items passed, 87 s
+   PASS  placement    3 of 3 items passed, 90 s
+   PASS  antenna      1 of 1 items passed, 127 s
+   PASS  coverage     3 of 3 items passed, 157 s
+   PASS  equiv        6 of 6 items passed, 171 s
+   PASS  grid         11 of 11 items passed, 204 s
+   PASS  crossings    13 of 13 items passed, 309 s
+   PASS  macros       7 of 7 items passed, 349 s
+   PASS  parasitics   3 of 3 items passed, 354 s
+   FAIL  electrical   25 of 28 items passed, 356 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst g_engine[1].u_engine.u_code_data.u_macro/A_WEN 0.6003 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst g_engine[1].u_engine.u_code_data.u_macro/A_WEN 0.6003 ns (at most 0.5952)
+           fail slew/bist/slow_1p08V_125C: 1 pins over; worst g_engine[1].u_engine.u_code_data.u_macro/A_WEN 0.6003 ns (at most 0.5952)
+   PASS  corners      15 of 15 items passed, 365 s
+   FAIL  slack        58 of 60 items passed, 397 s
+           fail setup/func/slow_1p08V_125C: -0.001004 ns (at least 0), u_fifo.rotation_phase[0]$_DFF_PN0_/Q to u_fifo.sample_count[19]$_DFFE_PN0P_/D; 1 of 32280 endpoints miss, by 0.001004 ns in all
+           fail setup/bist/slow_1p08V_125C: -0.001004 ns (at least 0), u_fifo.rotation_phase[0]$_DFF_PN0_/Q to u_fifo.sample_count[19]$_DFFE_PN0P_/D; 1 of 32280 endpoints miss, by 0.001004 ns in all
+   PASS  exceptions   3 of 3 items passed, 600 s
+   PASS  clocks       24 of 24 items passed, 606 s
+   PASS  sdc          34 of 34 items passed, 606 s
+   PASS  constrained  26 of 26 items passed, 606 s
+   PASS  gatesim      22 of 22 items passed, 757 s
+   PASS  power        5 of 5 items passed, 783 s
+   PASS  routing      5 of 5 items passed, 871 s
+   PASS  ir           2 of 2 items passed, 968 s
+   PASS  mutants      2 of 2 items passed, 1119 s
+   PASS  rtl          7 of 7 items passed, 1191 s
+   PASS  lvs          24 of 24 items passed, 2552 s
+   OPEN  drc          3 of 4 items passed, 5080 s
+           fail rule/NW.b1: 780 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (2111.02, 1685.88) in santolina_corr, (2127.89, 1685.88) in santolina_corr, (2200.94, 1685.88) ...
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_dropped_samples=0 synth_cells=68330 die_area_um2=7.3116e+06 core_area_um2=3.9834e+06 cell_area_um2=1.8286e+06 wire_length_um=8.1676e+06 power_mw=176.09 period_ns=7.272 setup_slack_ns=-0.001004 hold_slack_ns=0.044283 timed_endpoints=1.5865e+05 exceptions=15 excepted_endpoints=31488 max_delays_ns=21.812
+   SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: slack, electrical; open: drc; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup misses by 0.001004 ns at the one endpoint that the second ECO round moved (above),
+the same figure as the flow's own extraction and the slow Liberty view (-0.001 ns): the flow
+sees what sign-off sees. Hold passes everywhere, at +0.044283 ns at worst (shift, fast
+corner). The one electrical miss is ``A_WEN`` of engine 1's code-data SRAM, 5 ps over the
+macro's limit: the flow's own report held it at 0.61 ns on the routed wires
+(``reports/eco_before.rpt``) and at 0.60 ns after both rounds (``reports/eco2_after.rpt``),
+and the ECO buffered SRAM pins over their limit only when they were write-data pins. The ECO
+now takes every SRAM input pin over its limit (8eada62); on route 8's final database, with
+its extraction, the new selection picks that one pin and no other (a trial outside the
+repository, without routing). No flow run has used it yet.
+
+The ``--release`` run
+---------------------
+
+``signoff run signoff/santolina_corr.toml --release -j 3 --out build/signoff_release_r8 -D
+build=<route 8's build folder>``, in the project's working tree, started at 19:26:58 while the make run's sign-off went on
+and this record was being written (the working tree differed from 55b42b6 in records, in
+signoff/pending and, from 19:46, in one flow script, the ECO's SRAM pin selection):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    6 of 6 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  antenna      1 of 1 items passed, 276 s
+   PASS  placement    3 of 3 items passed, 373 s
+   PASS  crossings    13 of 13 items passed, 438 s
+   PASS  bench        16 of 16 items passed, 1901 s
+   PASS  coverage     3 of 3 items passed, 2089 s
+   PASS  lvs          24 of 24 items passed, 2652 s
+   FAIL  drc          3 of 4 items passed, 2693 s
+           fail rule/NW.b1: 780 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (2111.02, 1685.88) in santolina_corr, (2127.89, 1685.88) in santolina_corr, (2200.94, 1685.88) ...
+   PASS  power        5 of 5 items passed, 2741 s
+   PASS  grid         11 of 11 items passed, 2796 s
+   PASS  parasitics   3 of 3 items passed, 2843 s
+   FAIL  electrical   25 of 28 items passed, 2844 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst g_engine[1].u_engine.u_code_data.u_macro/A_WEN 0.6003 ns (at most 0.5952)
+           fail slew/shift/slow_1p08V_125C: 1 pins over; worst g_engine[1].u_engine.u_code_data.u_macro/A_WEN 0.6003 ns (at most 0.5952)
+           fail slew/bist/slow_1p08V_125C: 1 pins over; worst g_engine[1].u_engine.u_code_data.u_macro/A_WEN 0.6003 ns (at most 0.5952)
+   PASS  corners      15 of 15 items passed, 2845 s
+   FAIL  slack        58 of 60 items passed, 2845 s
+           fail setup/func/slow_1p08V_125C: -0.001004 ns (at least 0), u_fifo.rotation_phase[0]$_DFF_PN0_/Q to u_fifo.sample_count[19]$_DFFE_PN0P_/D; 1 of 32280 endpoints miss, by 0.001004 ns in all
+           fail setup/bist/slow_1p08V_125C: -0.001004 ns (at least 0), u_fifo.rotation_phase[0]$_DFF_PN0_/Q to u_fifo.sample_count[19]$_DFFE_PN0P_/D; 1 of 32280 endpoints miss, by 0.001004 ns in all
+   PASS  macros       7 of 7 items passed, 2940 s
+   PASS  ir           2 of 2 items passed, 3019 s
+   PASS  routing      5 of 5 items passed, 3315 s
+   PASS  exceptions   3 of 3 items passed, 3440 s
+   PASS  constrained  26 of 26 items passed, 3440 s
+   PASS  clocks       24 of 24 items passed, 3440 s
+   PASS  sdc          34 of 34 items passed, 3441 s
+   PASS  gatesim      22 of 22 items passed, 3569 s
+   PASS  rtl          7 of 7 items passed, 3719 s
+   PASS  mutants      2 of 2 items passed, 4090 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       15 of 16 items passed, 0 s
+           fail excepted_endpoints: 31488, recorded as 31502 (within 0.02)
+   figures: bench_dropped_samples=0 synth_cells=68330 die_area_um2=7.3116e+06 core_area_um2=3.9834e+06 cell_area_um2=1.8286e+06 wire_length_um=8.1676e+06 power_mw=176.09 period_ns=7.272 setup_slack_ns=-0.001004 hold_slack_ns=0.044283 timed_endpoints=1.5865e+05 exceptions=15 excepted_endpoints=31488 max_delays_ns=21.812
+   SIGNOFF FAIL santolina_corr (not signed off): 26 passed; failed: drc, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+It ends ``SIGNOFF FAIL`` with 26 passed. The lock was compared and passes. Under the
+release bars the open NW.b1 row fails ``drc`` (780 markers, as in the make run; the kit's
+extra rules were not run at this size), slack and electrical fail as in the make run, and
+``record`` failed because the working tree's runs/signoff.csv still held ECO 7e2's figures
+(excepted endpoints 31,502 against this database's 31,488); the make run's ``--record``
+wrote route 8's figures, which this record's commit carries. The mutants check lists two
+more survivors here than in the make run (the clock gates' test enable, 3 and 30), which the
+project's scan bench run catches and a release does not count; it passes at 26 of 30 all the
+same.
+
+Own checks
+----------
+
+``make -k own-checks`` on the final database, as ``make signoff`` calls it after the
+sign-off:
+
+.. code-block:: text
+
+   chains: 2558 2558 2558 2558 2558 2557
+   capture: 0 unknown flops
+   43499 shift cycles
+   SCAN PASS
+   GL-MBIST PASS: done, nine SRAMs without a fail, 20.000 us after Update-IR   (each of four starts)
+   GL-MBIST PASS
+   reset released at 300 ns, 427 core cycles checked since 100 ns, 0 errors
+   FOUR-STATE PASS
+   currents scaled by 1.25, limit 70% of DCCURRENTDENSITY AVERAGE in .../sg13g2_tech.lef
+   Metal1        50.7%    0.5071 mA/um, 0.44 um wide, VSS Metal1 (1110.43, 2207.52)
+   Metal2         7.8%    0.1559 mA/um, 0.29 um wide, VDD Metal2 (1745.04, 2324.7)
+   Metal3         4.9%    0.0988 mA/um, 18 um wide, VSS Metal3 (2415, 1913)
+   Metal4        16.5%    0.3291 mA/um, 2.81 um wide, VSS Metal4 (2327.55, 960.71)
+   Metal5        21.7%    0.4343 mA/um, 2.4 um wide, VDD Metal5 (562.225, 376.32)
+   TopMetal1     12.2%    1.8350 mA/um, 10 um wide, VSS TopMetal1 (2359.08, 925.19)
+   TopMetal2     10.1%    1.6085 mA/um, 6 um wide, VSS TopMetal2 (347.2, 1443.61)
+   TopVia1       16.8%    0.2354 mA per cut, 12 cuts over 2 segments, VSS Metal5 (2327.55, 967.32)
+   TopVia2       10.8%    1.0815 mA per cut, 15 cuts over 3 segments, VDD TopMetal1 (2371.08, 762.92)
+   Via1           9.9%    0.0397 mA per cut, 14 cuts over 8 segments, VSS Metal1 (2327.58, 876.96)
+   (Via2 4.7%, Via3 4.7%, Via4 6.2%)
+   supply pads: VDD 25.3 to 35.3 mA, VSS 24.7 to 38.4 mA (each listed in doc/integration.rst)
+   CURRENT DENSITY PASS: worst 50.7%
+   metal1_pin_Offgrid: 16
+   SEAM PASS
+
+Every own check passes. ``make signoff`` itself ends with an error, as it must while the
+sign-off is not a pass: its last step requires both the sign-off and the own checks to exit
+0, and the sign-off exited 1. The whole run took 6 h 56 min (``real 416m12.553s``).
+
+Before the own checks ran, the current-density script was also run by hand on the make
+run's own sign-off IR and power results (the own check runs those analyses again in a folder
+of its own); it printed the same figures.
+
+
+Timings
+-------
+
+At twelve threads, with the earlier start's times for comparison (the stages took longer
+this time, for a reason not examined; the figures are the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - earlier start
+   * - start
+     - 14:12:33
+     - 10:12:50
+   * - synthesis
+     - 14:13:50
+     - 10:13:55
+   * - floorplan, scan, power grid
+     - 14:14:19
+     - 10:14:16
+   * - placement
+     - 14:35:52
+     - 10:31:29
+   * - tree (func, then shift hold)
+     - 14:45:22
+     - 10:39:29
+   * - global route
+     - 15:00:03
+     - 10:51:33
+   * - detailed route
+     - 16:05:20
+     - 11:50:24
+   * - ECO, first round
+     - 18:00:34
+     - 13:11:41
+   * - ECO, second round
+     - 19:16:54
+     - (ended by the restart)
+   * - GDS and views
+     - 19:22:46
+     -
+   * - sign-off
+     - 20:47:38
+     -
+   * - own checks
+     - 21:08:46
+     -
+
+What was not run, and the weaknesses found
+------------------------------------------
+
+- No ECO round beyond the flow's two was run on route 8, so the 1 ps setup miss and the
+  ``A_WEN`` slew stand in the release. The ECO's last round routes every net again after it
+  has judged its edits on estimates, and here that cost one path about 0.06 ns; a last round
+  that routes only the nets it changed failed on route 7's database (ECO 7f, DRT-1010 at the
+  SRAM pins' jogs), so it needs that fault solved first.
+- The tree's inner net above ``clkbuf_leaf_203`` (0.370 pF on an sg13g2_buf_8) and the hold
+  cell on the trunk of ``bus_address_held[1]`` were repaired by the ECO, not at their cause in
+  the tree and hold stages.
+- The antenna loop prints no line for the check after its third pass; after the first ECO
+  round that check held two nets over the ratio, which the second round cleared. Sign-off's
+  antenna check passes.
+- The make run's checkout lay outside the project's working tree, so its ``lock`` row reads
+  N/A; the ``--release`` run, in the working tree, compared the lock.

@@ -11,7 +11,7 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 
 ![routed design](runs/routed.png)
 
-The picture is ECO 7e2 (runs/eco7e.rst), the last database signed off in full: three engine
+The picture is route 8 (runs/route8.rst), the release run's final database: three engine
 bands with their SRAMs, the middle channel and the empty keep-out at the north-east corner.
 Power straps and fill cells are left out.
 
@@ -27,42 +27,39 @@ stays: a core of 1,995.84 um square and a die of 2,704 um square (doc/plan.rst, 
 
 ## Targets and results
 
-Figures are from the run named in each row. Route 6 is release 1.0's run: `make signoff
-THREADS=10` from a clean checkout of 6da62b9, which rebuilt every result from committed files,
-ran `signoff run signoff/santolina_corr.toml -j 10 --record` and the project's own checks
-(runs/route6.rst). Its sign-off ends `SIGNOFF FAIL santolina_corr (not signed off): 24 passed;
-failed: drc; open: slack, clocks, electrical`; drc failed only on the pending row for TM2.b,
-which had nothing under it and was removed afterwards (a7a4b6f).
-
-ECO 7e is the timing ECO of 0e0184c on route 7's routed database (route 7 is the flow of
-494b03a), streamed with its views and signed off in full with `signoff run
-signoff/santolina_corr.toml -D build=<ECO 7e> -j 7 --record` (runs/eco7e.rst). It ends
-`SIGNOFF FAIL santolina_corr (not signed off): 26 passed; failed: slack; open: drc,
-electrical`. Slack failed only on its pending row, which had nothing under it and is removed:
-setup and hold pass at every endpoint. What keeps the design from sign-off is one SRAM
-write-data pin over its slew limit (the ECO now buffers such pins; not yet signed off) and the
-NW.b1 `tool:` row. ECO 7e was made from route 7's database, not from a clean checkout: the
-release run of the present flow is still to be made. The design is not signed off.
+Figures are from the run named in each row. Route 8 is the release run of the present flow:
+`make signoff THREADS=12` from a clean checkout of 55b42b6, which rebuilt every result from
+committed files (synthesis to the timing ECO in two rounds, the sealed and filled GDS and the
+views), ran `signoff run signoff/santolina_corr.toml -j 12 --record` and the project's own
+checks (runs/route8.rst). Its sign-off ends `SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: slack, electrical; open: drc; not applicable: lock, frozen, rebuilt, levels, faults, record`. Two misses keep it from
+sign-off besides the NW.b1 `tool:` row, each with its cause in the record: setup 1 ps short
+at one FIFO endpoint, which the ECO's last reroute moved from +0.06 ns, and one SRAM
+write-enable pin 5 ps over its slew limit, which the ECO's pin buffering did not take
+(it took write-data pins alone; it takes every SRAM input pin since 8eada62, not yet run).
+ECO 7e2, the second ECO round made on route 7's database with the flow of 2767c29 and not
+from a clean checkout, met both (runs/eco7e.rst): its sign-off ended `SIGNOFF OPEN
+santolina_corr (not signed off): 28 passed; open: drc`. The design is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, slow corner (func, bist) | 0 ns | passes, +0.005 ns at worst (ECO 7e: +0.020 ns; ECO 7b: -0.115 ns at 7 endpoints; route 6: -0.202 ns at 22) | ECO 7e2 (2767c29's second round on ECO 7e), sign-off |
-| hold slack, every corner and mode | 0 ns | passes, +0.032 ns at worst (route 6: -0.015 ns in func and -0.132 ns in shift) | ECO 7e2 (2767c29's second round on ECO 7e), sign-off |
-| electrical | Liberty and SDC limits | passes (ECO 7e: 1 SRAM `A_DIN` pin at 0.712 ns; route 6: 41 up to 1.002 ns) | ECO 7e2 (2767c29's second round on ECO 7e), sign-off |
-| clock-pin slew, typical corner | 150 ps | passes (route 6: 200.67 ps at one pin) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| routing, DRC and LVS | no marker | 0 router markers and the routing check passes; DRC: 780 NW.b1 at the SRAM seams only (the `tool:` row; `make sram-seam` passes); LVS clean (24 of 24) | ECO 7e2 (2767c29's second round on ECO 7e), sign-off |
-| Liberty views against sign-off | equal | slow view setup 0.020 ns (sign-off 0.020145), fast view hold 0.036 ns (sign-off 0.036317) | ECO 7e (0e0184c on route 7, 494b03a), `make views` |
-| dropped samples at peak load | 0 | 0 | ECO 7e (0e0184c on route 7, 494b03a), sign-off (bench `test=workload`) |
-| logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,505 | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| scan chains | six, balanced | 2,557 to 2,558 flops (route 6's scan stage, which route 7 shares), shift simulation passes | ECO 7e (0e0184c on route 7, 494b03a), `make scan-shift` |
-| power on the peak workload, typical corner | (for the grid) | 175.88 mW: internal 137.8, switching 38.1, clock network 56.6 (route 6: 175.95 mW) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| static IR drop at peak | 1.6% a rail | 0.63% on VDD (7.56 mV), 0.71% on VSS (8.57 mV) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| current density at 1.25 x peak | 70% of the LEF's DC limit | passes: 50.8% on a 0.44 um Metal1 followpin; Metal5 21.7%, vias at most 16.8%; supply pads 24.7 to 38.3 mA. Route 6 read 74.4% before the check judged a cell pin's finger at that cell's own current (runs/route7.rst) | ECO 7e (0e0184c on route 7, 494b03a), `scripts/current_density.py` on its sign-off's IR and power |
-| March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts | ECO 7e (0e0184c on route 7, 494b03a), `make gl-mbist` |
-| four-state reset simulation | no unknown control output | passes | ECO 7e (0e0184c on route 7, 494b03a) (route 7's synthesized netlist), `make four-state` |
-| line and branch coverage | 90% each | 99.1%, 98.0% | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| mutants caught | 26 of 30 | 28 of 30, 26 of 30 by the design's own bench alone (control 17 of 20) | ECO 7e (0e0184c on route 7, 494b03a), sign-off |
-| release 1.0 | one `make signoff` from a clean checkout | route 6 (6da62b9): `SIGNOFF FAIL ... 24 passed; failed: drc; open: slack, clocks, electrical`, DRC NW.b1 780 only, LVS clean; the present flow has not had its release run | route 6, `make signoff` |
+| setup slack, slow corner (func, bist) | 0 ns | -0.001004 ns at 1 of 32,280 endpoints, `u_fifo.rotation_phase[0]` to `u_fifo.sample_count[19]` (ECO 7e2: +0.005 ns; route 6: -0.202 ns at 22) | route 8 (55b42b6), sign-off |
+| hold slack, every corner and mode | 0 ns | passes, +0.044283 ns at worst, in shift at the fast corner (ECO 7e2: +0.032 ns) | route 8 (55b42b6), sign-off |
+| electrical | Liberty and SDC limits | 1 pin: `A_WEN` of engine 1's code-data SRAM at 0.6003 ns against 0.5952 ns at the slow corner (ECO 7e2: passes; route 6: 41 `A_DIN` pins up to 1.002 ns) | route 8 (55b42b6), sign-off |
+| clock-pin slew, typical corner | 150 ps | passes (clocks, 24 of 24) | route 8 (55b42b6), sign-off |
+| routing, DRC and LVS | no marker | 0 router markers and the routing check passes; DRC: 780 NW.b1 at the SRAM seams only (the `tool:` row); LVS clean (24 of 24) | route 8 (55b42b6), sign-off |
+| Liberty views against sign-off | equal | slow view setup -0.001 ns (sign-off -0.001004), fast view hold 0.045 ns (sign-off +0.044283) | route 8 (55b42b6), `make views` |
+| dropped samples at peak load | 0 | 0 (bench `test=workload`) | route 8 (55b42b6), sign-off |
+| logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,505 | route 8 (55b42b6), sign-off |
+| scan chains | six, balanced | five of 2,558 flops and one of 2,557; the shift simulation of the final netlist passes (43,499 shift cycles) | route 8 (55b42b6), `make scan-shift` |
+| power on the peak workload, typical corner | (for the grid) | 176.09 mW: internal 137.9, switching 38.2, clock network 56.8, SRAMs 17.4 (route 6: 175.95 mW) | route 8 (55b42b6), sign-off |
+| static IR drop at peak | 1.6% a rail | 0.64% on VDD (7.63 mV), 0.72% on VSS (8.65 mV) | route 8 (55b42b6), sign-off |
+| current density at 1.25 x peak | 70% of the LEF's DC limit | passes: 50.7% on a 0.44 um Metal1 followpin; Metal5 21.7%, vias at most 16.8%; supply pads 24.7 to 38.4 mA | route 8 (55b42b6), `make current-density` on its sign-off's IR and power |
+| March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts (three random, all ones), IDCODE 0x15C0C001 | route 8 (55b42b6), `make gl-mbist` |
+| four-state reset simulation | no unknown control output | passes (route 8's synthesized netlist) | route 8 (55b42b6), `make four-state` |
+| SRAM seam, the kit's DRC on the full SRAM layouts | no marker | passes at the 1 um seam (16 `metal1_pin_Offgrid` markers of the SRAM's own pins, as the check allows) | route 8 (55b42b6), `make sram-seam` |
+| line and branch coverage | 90% each | 99.1%, 98.0% | route 8 (55b42b6), sign-off |
+| mutants caught | 26 of 30 | 28 of 30, 26 of 30 by the design's own bench alone (control 17 of 20) | route 8 (55b42b6), sign-off |
+| release 1.0 | one `make signoff` from a clean checkout | route 8 (55b42b6): `SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: slack, electrical; open: drc; not applicable: lock, frozen, rebuilt, levels, faults, record`; `--release`: `SIGNOFF FAIL santolina_corr (not signed off): 26 passed; failed: drc, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults` | route 8, `make signoff`, and `signoff run --release` on its database |
 
 ## Status
 
@@ -70,31 +67,36 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
 (doc/design_review.rst), the integration notes (doc/integration.rst), the full RTL at three
 engines, the reference model and the bench, which passes on the RTL and, under sign-off's
 gatesim check, on the synthesized and the routed netlists. The flow runs from RTL to a
-routed, sealed and filled GDS in one `make signoff` from a clean checkout (3 h 10 min at ten
-threads for route 6, before the timing ECO became the last stage; ECO 7 took 1 h 24 min at
-eight threads), and its post-route timing is sign-off's own extraction (runs/parasitics.rst).
-Every failing item of the last sign-off is listed with its figure and cause in
-signoff/pending.
+routed, sealed and filled GDS with its timing ECO in one `make signoff` from a clean checkout
+(route 8: 6 h 56 min at twelve threads, of which 1 h 25 min sign-off and 21 min own checks), and its post-route timing is sign-off's own
+extraction (runs/parasitics.rst). Every failing item of the last sign-off is listed with its
+figure and cause in signoff/pending.
 
 Open, each with its reason in signoff/pending or below:
 
-- SRAM write-data slew: one `A_DIN` pin at 0.712 ns in ECO 7e, the last full sign-off. The
-  ECO now buffers every SRAM data pin that is still over its limit on the extracted wires:
-  ECO 7e2, a second round on ECO 7e's database, passes electrical, slack (+0.005 ns), clocks
-  and routing, and its full sign-off ends `SIGNOFF OPEN santolina_corr (not signed off): 28
-  passed; open: drc`, drc open only on the NW.b1 `tool:` row (runs/eco7e.rst). It was not
-  made from a clean checkout. The flow now runs the ECO in two rounds.
-- DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on ECO 7b and ECO 7e (780
-  markers, as in route 3, route 4 and route 6); `make sram-seam` stands in and passes.
-- The release run of the present flow: ECO 7e was made on route 7's database, and no
-  `make signoff` from a clean checkout has run the flow with its present ECO.
-- Release 1.0 is made (runs/route6.rst): `make signoff` from a clean checkout of 6da62b9,
-  tagged `v1.0`, and `signoff run signoff/santolina_corr.toml --release` on its database,
-  which ends `SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: drc, slack,
-  clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults`. `drc` fails
-  there on the NW.b1 `tool:` row alone. Both runs were made in a checkout outside the
-  working tree, where the locked limits are not found, so neither compared the lock
-  (`signoff lock`, which CI runs, does).
+- Setup, 1 ps: route 8 misses by 0.001004 ns at one endpoint. The ECO's second round left
+  that path at +0.06 ns and its reroute of every net took about 0.06 ns from it; ECO 7e2
+  passed at +0.005 ns on route 7's database. The ECO's last round routes every net again
+  after it has judged its edits, and that moved this path by about 0.06 ns
+  (runs/route8.rst).
+- SRAM write-enable slew: `A_WEN` of engine 1's code-data SRAM at 0.6003 ns against
+  0.5952 ns in route 8. The ECO's pin buffering took write-data pins only; since 8eada62 it
+  takes every SRAM input pin over its limit (tried on route 8's final database, where it
+  picks that pin alone; no flow run has used it yet).
+- DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on route 8 (780 markers), as in
+  route 3, route 4, route 6, ECO 7b, ECO 7e and ECO 7e2; `make sram-seam` stands in and passes.
+- The flow's antenna loop stops after three passes without a status line for what is left:
+  after route 8's first ECO round its report still held two nets over the ratio, which the
+  second round's loop then cleared. Sign-off's antenna check passes on route 8.
+- Release 1.0: route 8 is one `make signoff` from a clean checkout of 55b42b6, which is
+  tagged `v1.0`, and its
+  `--release` run on the same database ends `SIGNOFF FAIL santolina_corr (not signed off): 26 passed; failed: drc, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults`. Route 6 (6da62b9), the first
+  release run, ended `SIGNOFF FAIL` with 24 passed (runs/route6.rst). The make run's checkout
+  lay outside the project's working tree, where the locked limits are not found, so its lock
+  row reads N/A; the `--release` run, made in the working tree, compared the lock and passed.
+  Under the release bars the open NW.b1 row fails `drc`, and `record` failed because the
+  working tree's runs/signoff.csv still held ECO 7e2's figures (excepted endpoints 31,502
+  against route 8's 31,488); route 8's `--record` wrote its own figures there, which are now committed.
 
 ## Building and testing
 
@@ -109,7 +111,7 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make route gds views` | clock tree, global and detailed route with antenna repair, the sealed and filled GDS, and the hand-off views (netlist, LEF, SPEF and Liberty for each corner, SDC for each mode, pinout and bonding list) |
 | `make eco` | timing repair on the routed database in two rounds (eco.odb, then eco2.odb on it), every net routed again in each; the second round's output is the final database |
 | `make signoff` | the release: every result from committed files, `signoff run` and the project's own checks |
-| `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (about an hour at eight cores) |
+| `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (85 minutes at twelve threads in route 8, drc the longest) |
 | `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR and power analyses, and the kit's DRC on two full SRAM layouts at the floorplan's seam |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
 
