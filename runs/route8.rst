@@ -350,3 +350,11 @@ What was not run, and the weaknesses found
   antenna check passes.
 - The make run's checkout lay outside the project's working tree, so its ``lock`` row reads
   N/A; the ``--release`` run, in the working tree, compared the lock.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of 0a7f2f3 with an empty HOME (26 min 50 s, while the
+own checks of route 8 were still running in part), and earlier on a clean clone of 17cb8a8
+(41 min 50 s, beside the release run's second ECO round). The later commits change records,
+documents and signoff/pending only.
