@@ -91,23 +91,33 @@ route: $(BUILD)/routed.odb
 $(BUILD)/routed.odb: $(BUILD)/grt.odb $(COMMON) $(FLOW_DIR)/scripts/route.tcl
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/route.log $(FLOW_DIR)/scripts/route.tcl
 
-# The timing ECO is the last stage, in two rounds: the second round's database is the final
+# The timing ECO is the last stage, in three rounds: the third round's database is the final
 # one. On route 7 one round ended at +0.020 ns (ECO 7e) and -0.016 ns (ECO 7g) after its
-# reroute, and a second round on ECO 7e's database passed sign-off (ECO 7e2, runs/eco7e.rst).
-$(BUILD)/final.odb: $(BUILD)/eco2.odb
-	cp $(BUILD)/eco2.odb $@
-	cp $(BUILD)/eco2.def $(BUILD)/final.def
+# reroute, and a second round on ECO 7e's database passed sign-off (ECO 7e2, runs/eco7e.rst);
+# on route 8 the second round ended at -0.001 ns (runs/route8.rst), hence a third round with
+# a wider margin.
+$(BUILD)/final.odb: $(BUILD)/eco3.odb
+	cp $(BUILD)/eco3.odb $@
+	cp $(BUILD)/eco3.def $(BUILD)/final.def
 
 # timing repair on the routed database, with every net routed again
 ECO_SCRIPTS := $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl \
 	$(FLOW_DIR)/scripts/write_data.tcl $(FLOW_DIR)/scripts/hold_delays.tcl $(SDC)
-eco: $(BUILD)/eco2.odb
+eco: $(BUILD)/eco3.odb
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_SCRIPTS)
 	ECO_INPUT=routed ECO_NAME=eco $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco.log $(FLOW_DIR)/scripts/eco.tcl
 
 # a second round on the first one's output and its own extraction
 $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(ECO_SCRIPTS)
 	ECO_INPUT=eco ECO_NAME=eco2 $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco2.log $(FLOW_DIR)/scripts/eco.tcl
+
+# The last round repairs setup to a wider margin, since no round follows its reroute: each
+# round's reroute of every net took up to about 0.1 ns from the worst endpoints that it had
+# left at the margin (route 8: +0.095 ns at the margin of 0.1 ns before the second round's
+# reroute, -0.001 ns after it; route 7: ECO 7c's +0.158 ns path ended at -0.008 ns).
+ECO_LAST_SETUP_MARGIN_NS := 0.2
+$(BUILD)/eco3.odb: $(BUILD)/eco2.odb $(ECO_SCRIPTS)
+	ECO_INPUT=eco2 ECO_NAME=eco3 ECO_SETUP_MARGIN_NS=$(ECO_LAST_SETUP_MARGIN_NS) $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco3.log $(FLOW_DIR)/scripts/eco.tcl
 
 # GDS: the routed DEF with the cells' layouts, then the seal ring, the front-end fill,
 # the project's Metal1 to Metal5 fill and the kit's top-metal fill, all in the top cell

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
 # ECO_INPUT is the database repaired and ECO_NAME the round's name: eco on the routed
-# database, then eco2 on eco's output with that output's own extracted parasitics
+# database, then eco2 on eco's output and eco3 on eco2's, each with its input's own
+# extracted parasitics; the Makefile gives the last round a wider setup margin
 set eco_input $::env(ECO_INPUT)
 set eco $::env(ECO_NAME)
 load_corners $build/$eco_input.odb
@@ -228,6 +229,9 @@ foreach obstruction $outer_band {
 set markers [route_detailed $eco]
 check_supplies
 status "$eco: $markers router markers"
+# the antenna loop stops after three passes; the check after the last one is counted here
+# (route 8's first round left two nets over the ratio with no line to say so)
+status "$eco: [check_antennas] antenna violations after routing"
 
 # The database is written before the extraction, which drops the router's patches: ECO 7b,
 # written after it, read 18,575 Min_Area markers on Metal2 to Metal4 at sign-off.
