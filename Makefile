@@ -100,7 +100,10 @@ $(BUILD)/final.odb: $(BUILD)/eco3.odb
 	cp $(BUILD)/eco3.odb $@
 	cp $(BUILD)/eco3.def $(BUILD)/final.def
 
-# timing repair on the routed database, with every net routed again
+# timing repair on the routed database; each round routes the nets that it changed and
+# keeps every other net's wires (ECO_REROUTE = changed), or routes every net again (all)
+ECO_REROUTE ?= changed
+export ECO_REROUTE
 ECO_SCRIPTS := $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl \
 	$(FLOW_DIR)/scripts/write_data.tcl $(FLOW_DIR)/scripts/hold_delays.tcl $(SDC)
 eco: $(BUILD)/eco3.odb

@@ -189,44 +189,89 @@ foreach iterm $delayed {
 status "$eco: [llength $delayed] shift-hold endpoints delayed through $delay_index cells"
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-detailed_placement
+
+# Only new, resized and moved cells are legalized: every other cell is locked around the
+# placer, so that its nets keep their wires. If the placer cannot legalize them so, it runs
+# again with every cell free.
+proc cell_place {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [dict get $places_before $name] eq [cell_place $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set placer_error [catch {detailed_placement} placer_message]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$placer_error} {
+  status "$eco: legalizing with the unchanged cells locked failed ($placer_message); every cell free"
+  detailed_placement
+}
 global_route -end_incremental
 
-# nets whose pins changed, moved or were resized, for the record
-set touched 0
+# nets whose pins changed, or whose cells moved or were resized
+set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    incr touched
+    lappend touched $net
     continue
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne $place} {
-      incr touched
+    if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne [cell_place $inst]} {
+      lappend touched $net
       break
     }
   }
 }
 
-# Every signal and clock net is routed again from the new guides. Keeping the wires of
-# the untouched nets failed twice on route 4: DRT-1010 on the router's own jogs to the
-# SRAM and pad pins, then 1.6 million markers after the first pass.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# ECO_REROUTE "changed" routes the changed nets alone and keeps every other net's wires;
+# "all" routes every signal and clock net again from the new guides. Routing every net
+# again took up to about 0.1 ns from endpoints that a round had left at its margin (route
+# 8's second round: +0.095 ns before the reroute, -0.001 ns after). Keeping the wires of
+# the untouched nets stopped on route 4's and route 7's databases with DRT-1010 at SRAM
+# pin jogs, so on a router error the round routes every net again.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-status "$eco: $touched nets changed, every net routed again"
+set all_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    lappend all_nets $net
+  }
+}
 foreach obstruction $outer_band {
   odb::dbObstruction_destroy $obstruction
 }
-
-set markers [route_detailed $eco]
+if {$::env(ECO_REROUTE) eq "changed"} {
+  destroy_wires $touched
+  status "$eco: [llength $touched] nets changed and routed again, every other net keeps its wires"
+  if {[catch {route_detailed $eco} markers]} {
+    status "$eco: routing the changed nets stopped ($markers); every net routed again"
+    destroy_wires $all_nets
+    set markers [route_detailed $eco]
+  }
+} elseif {$::env(ECO_REROUTE) eq "all"} {
+  destroy_wires $all_nets
+  status "$eco: [llength $touched] nets changed, every net routed again"
+  set markers [route_detailed $eco]
+} else {
+  error "ECO_REROUTE is $::env(ECO_REROUTE), not changed or all"
+}
 check_supplies
 status "$eco: $markers router markers"
 # the antenna loop stops after three passes; the check after the last one is counted here
