@@ -105,13 +105,15 @@ $(BUILD)/final.odb: $(BUILD)/eco3.odb
 ECO_REROUTE ?= changed
 export ECO_REROUTE
 ECO_SCRIPTS := $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl \
-	$(FLOW_DIR)/scripts/write_data.tcl $(FLOW_DIR)/scripts/hold_delays.tcl $(SDC)
+	$(FLOW_DIR)/scripts/write_data.tcl $(FLOW_DIR)/scripts/hold_delays.tcl $(FLOW_DIR)/scripts/extract_db.tcl $(SDC)
 eco: $(BUILD)/eco3.odb
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(ECO_SCRIPTS)
+	ECO_INPUT=routed ECO_NAME=eco $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco_extract.log $(FLOW_DIR)/scripts/extract_db.tcl
 	ECO_INPUT=routed ECO_NAME=eco $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco.log $(FLOW_DIR)/scripts/eco.tcl
 
 # a second round on the first one's output and its own extraction
 $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(ECO_SCRIPTS)
+	ECO_INPUT=eco ECO_NAME=eco2 $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco2_extract.log $(FLOW_DIR)/scripts/extract_db.tcl
 	ECO_INPUT=eco ECO_NAME=eco2 $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco2.log $(FLOW_DIR)/scripts/eco.tcl
 
 # The last round repairs setup to a wider margin, since no round follows its reroute: each
@@ -120,6 +122,7 @@ $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(ECO_SCRIPTS)
 # reroute, -0.001 ns after it; route 7: ECO 7c's +0.158 ns path ended at -0.008 ns).
 ECO_LAST_SETUP_MARGIN_NS := 0.2
 $(BUILD)/eco3.odb: $(BUILD)/eco2.odb $(ECO_SCRIPTS)
+	ECO_INPUT=eco2 ECO_NAME=eco3 $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco3_extract.log $(FLOW_DIR)/scripts/extract_db.tcl
 	ECO_INPUT=eco2 ECO_NAME=eco3 ECO_SETUP_MARGIN_NS=$(ECO_LAST_SETUP_MARGIN_NS) $(OPENROAD) -threads $(THREADS) -log $(BUILD)/eco3.log $(FLOW_DIR)/scripts/eco.tcl
 
 # GDS: the routed DEF with the cells' layouts, then the seal ring, the front-end fill,

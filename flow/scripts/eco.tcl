@@ -16,9 +16,11 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# parasitics of the routed wires, extracted as sign-off extracts them
+# parasitics of the routed wires, extracted as sign-off extracts them, in a session of
+# its own (extract_db.tcl) so that the wires stay as the router wrote them
 source $::env(FLOW_DIR)/scripts/extract.tcl
-extract_like_signoff $build/${eco}_parasitics/before
+read_spef -corner slow $build/${eco}_parasitics/before/slow.spef
+read_spef -corner fast $build/${eco}_parasitics/before/fast.spef
 status "$eco: routed [report_stage ${eco}_before]"
 
 # connections and places before the edits
