@@ -181,7 +181,8 @@ analysis gives, at 1.25 times peak and against 70% of the technology LEF's DC li
 on a row cell's pin off the grid at that cell's own current (design plan, Power grid). The
 SRAMs' share of these figures is an estimate (design plan, Power grid). IOVDD and IOVSS
 currents were not analyzed. Route 6, the first release run, drew 175.95 mW with 0.62% and
-0.74% of drop.
+0.74% of drop. ECO 8c, route 8's database after a third ECO round, reads the
+same power by kind and by group and the same drop in its own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -213,27 +214,25 @@ grid's TopMetal1 and TopMetal2 stripes cross it, with no vias down.
 Known limits
 ------------
 
-Route 8, the release run, is not signed off. Its sign-off ends ``SIGNOFF FAIL santolina_corr (not signed off): 25 passed; failed: slack, electrical; open: drc; not applicable: lock, frozen, rebuilt, levels, faults, record`` with the
-items below, each listed with its cause in ``signoff/pending``.
+ECO 8c (runs/eco8.rst), route 8's database with a third ECO round of the present flow, is
+not signed off: its sign-off ends ``SIGNOFF OPEN santolina_corr (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record``,
+with the one item below listed with its cause in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - route 8
+     - ECO 8c
      - effect at the pins
-   * - setup, slow corner, ``func`` and ``bist``
-     - -0.001004 ns at 1 of 32,280 endpoints, in the FIFO's sample counter
-       (``u_fifo.rotation_phase[0]`` to ``u_fifo.sample_count[19]``)
-     - the core is not timed clean at 137.5 MHz at the slow corner, by 1 ps on one path
-   * - electrical
-     - ``A_WEN`` of engine 1's code-data SRAM at 0.6003 ns of slew against the macro's
-       0.5952 ns at the slow corner
-     - none at the pins; the write-enable's input slew stands 5 ps over the macro's stated limit
    * - DRC
      - 780 NW.b1 markers at the SRAM seams, which rest on sign-off's black-box SRAM and are
        clean in the kit's deck on the full layouts (``make sram-seam``)
      - none, if the kit's deck on the full SRAM layouts is taken as the reference
 
-Hold passes in every mode at every corner, and the clock pins, routing, LVS, power, IR drop
-and the checks of function pass in route 8's sign-off.
+Setup passes at the slow corner by +0.009848 ns at worst, on the FIFO's sample counter
+(``u_fifo.rotation_phase[0]`` to ``u_fifo.sample_count[19]``), so the chip meets 137.5 MHz
+at the slow corner with 10 ps to spare on that path. Hold passes in every mode at every
+corner (+0.043543 ns at worst, in shift at the fast corner), and the electrical limits, the
+clock pins, routing, LVS, power, IR drop and the checks of function pass in ECO 8c's
+sign-off. Route 8, the release run of 55b42b6, missed setup by 1 ps at that endpoint and one
+SRAM write-enable's slew by 5 ps (runs/route8.rst).

@@ -214,3 +214,30 @@ corner in ``func`` unless the row says otherwise.
      - 0 congested regions at global route
      - 0 router markers; routing passes; LVS clean (24 of 24); DRC: NW.b1 780 (``tool:`` row) only; SIGNOFF FAIL, 25 passed
      - clock pins pass; 1 SRAM A_WEN slew at 0.6003 ns
+   * - ECO 8a (eco8.rst)
+     - d013db7's third ECO round on route 8's second round, at ten threads
+     - third ECO round (every net routed again), streamed with its views; its sign-off ended by the kernel for memory after 18 minutes
+     - +0.056 (flow's extraction, slow)
+     - 0
+     - +0.042 (flow's extraction, func, fast)
+     - 
+     - 0 router markers
+     - every sign-off check that finished passed, slack and electrical only on route 8's stale pending rows
+   * - ECO 8b (eco8.rst)
+     - 7aa519a's third ECO round on route 8's second round, at four threads
+     - third ECO round, changed nets only: DRT-1010 on unchanged nets after the extraction in the same session; fell back to every net, stopped by hand
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ECO 8c (eco8.rst), signed off OPEN
+     - c49cbd2's third ECO round on route 8's second round, at four threads; sign-off in the working tree at f636e77
+     - third ECO round (81 changed nets routed, every other net keeps its wires), streamed with its views; full sign-off (``--record``), own checks
+     - +0.009848 (sign-off, slow); every endpoint passes
+     - 0
+     - +0.043543 (shift, fast); every mode passes
+     - 
+     - 0 router markers; routing, LVS pass; DRC: NW.b1 780 (``tool:`` row) only; SIGNOFF OPEN, 28 passed
+     - clock pins pass; no pin over a slew, capacitance or fanout limit
