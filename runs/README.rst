@@ -232,7 +232,7 @@ corner in ``func`` unless the row says otherwise.
      - 
      - 
      - 
-   * - ECO 8c (eco8.rst), signed off OPEN
+   * - ECO 8c (eco8.rst), sign-off OPEN
      - c49cbd2's third ECO round on route 8's second round, at four threads; sign-off in the working tree at f636e77
      - third ECO round (81 changed nets routed, every other net keeps its wires), streamed with its views; full sign-off (``--record``), own checks
      - +0.009848 (sign-off, slow); every endpoint passes

@@ -276,13 +276,13 @@ What was not run, and the weaknesses found
   release run still to come. With the rounds routing only their changed nets, the flow
   should fit one session (route 8's flow took 6 h 56 min, of which 3 h 11 min for two
   ECO rounds that routed every net; ECO 8c's round took 45 minutes at four threads).
-- ECO 8a's database (every net routed again, +0.056 ns) was not signed off in full: two
+- ECO 8a's database (every net routed again, +0.056 ns) did not finish its sign-off: two
   sign-off runs side by side (ECO 8a's and a first one of ECO 8c's, at seven threads each)
   exhausted the machine's memory (47 GB), and the kernel ended ECO 8a's after 18 minutes.
   Every check that it had finished passed, except slack and electrical, which failed only
   because route 8's pending rows for them had nothing left under them. The first sign-off
   of ECO 8c, which read the same, was then stopped by hand, the two rows were removed, and
-  ECO 8c was signed off again alone (below).
+  ECO 8c's sign-off was run again alone (below).
 - The FIFO count's path keeps the thinnest slack of the chip (+0.010 ns in the flow). It is
   a structural limit of the RTL as placed (an increment across an SRAM wall into a ripple
   carry); the ECO only sizes it.

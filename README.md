@@ -11,7 +11,7 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 
 ![routed design](runs/routed.png)
 
-The picture is ECO 8c (runs/eco8.rst), the signed-off database: three engine bands with
+The picture is ECO 8c (runs/eco8.rst), the database of the last sign-off run: three engine bands with
 their SRAMs, the middle channel and the empty keep-out at the north-east corner. Power
 straps and fill cells are left out.
 
@@ -27,7 +27,7 @@ stays: a core of 1,995.84 um square and a die of 2,704 um square (doc/plan.rst, 
 
 ## Targets and results
 
-Figures are from the run named in each row. ECO 8c is the signed-off database: route 8's
+Figures are from the run named in each row. ECO 8c is the database of the last sign-off run: route 8's
 (`make signoff THREADS=12` from a clean checkout of 55b42b6, runs/route8.rst) from
 synthesis to its second ECO round, then the third ECO round of c49cbd2 (setup margin 0.2 ns,
 every SRAM input pin over its slew limit buffered, only the changed nets routed), the sealed
