@@ -259,8 +259,34 @@ route 8's results again; the rounds here run at four. Its first round, against r
    status: eco: 56 antenna violations before round 1
    status: eco: 14 antenna violations before round 2
 
-At the time of this record (02:05) the first round was in its third antenna pass (4
-violations before it); the trial goes on, and its later lines are not part of this record.
+The first round ended at 02:22 (1 h 46 min at four threads; route 8's first round took
+1 h 55 min at twelve), and the second at 02:49:
+
+.. code-block:: text
+
+   status: eco: 4 antenna violations before round 3
+   status: eco: 0 router markers
+   status: eco: 0 antenna violations after routing
+   status: eco: repaired setup -0.012 ns, TNS -0.0 ns, hold 0.020 ns
+   status: eco2: routed setup -0.012 ns, TNS -0.0 ns, hold 0.020 ns
+   status: eco2: 3 hold delay cells on setup-critical paths shortened, 1 kept for hold
+   status: eco2: 30 nets changed and routed again, every other net keeps its wires
+   status: eco2: 0 antenna violations before round 1
+   status: eco2: 0 router markers
+   status: eco2: repaired setup -0.033 ns, TNS -0.0 ns, hold 0.020 ns
+
+Both rounds end short, at the same endpoint as everywhere since route 8,
+``u_fifo.rotation_phase[0]`` to ``u_fifo.sample_count[19]`` (``reports/eco_after.rpt`` and
+``reports/eco2_after.rpt``); the next endpoints are at +0.03 ns (a recovery path from the
+core reset's synchronizer) after the first round and +0.08 ns after the second. The second
+round's sizing resized two cells and swapped pins on four, and judged the result at +0.105
+ns; routed, the path lost 0.021 ns instead. This is the weakness that ECO 8c showed in
+small: once the sizing has resized a driver, the timer takes that driver's net from the
+placement estimate and no longer from the extraction, and along this path the estimate
+reads the long nets across the SRAM wall about 0.2 ns faster than their extraction. With
+every net routed again the same error was hidden in the reroute's own spread. The third
+round (margin 0.2 ns) started at 02:52 from -0.033 ns; its result is not part of this
+record.
 
 Route 8's first round changed 3,674 nets, since its legalization moved unchanged cells too;
 here 959 nets changed, and only they were routed. The routing of the changed nets took 26
@@ -287,4 +313,11 @@ What was not run, and the weaknesses found
   a structural limit of the RTL as placed (an increment across an SRAM wall into a ripple
   carry); the ECO only sizes it.
 - The ECO judges a resized driver's net on placement estimates, which read the long nets
-  across the SRAM walls about 0.2 ns faster along this path than their extraction.
+  across the SRAM walls about 0.2 ns faster along this path than their extraction. With
+  only the changed nets routed, that error decides the FIFO path: +0.010 ns in ECO 8c, and
+  -0.012 ns and -0.033 ns after the trial's first and second rounds. A clean checkout of the
+  present flow is therefore likely to end its rounds short on that path. Fixes to try in the
+  next run: keep the extraction for nets whose pins did not change (a resized driver keeps
+  its wire), and clock the FIFO count's registers later from the extracted slack before any
+  sizing, as the skew step does for endpoints the sizing leaves under 0.05 ns; at the cause,
+  the count's increment should not cross an SRAM wall.
