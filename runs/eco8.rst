@@ -281,9 +281,13 @@ Both rounds end short, at the same endpoint as everywhere since route 8,
 core reset's synchronizer) after the first round and +0.08 ns after the second. The second
 round's sizing resized two cells and swapped pins on four, and judged the result at +0.105
 ns; routed, the path lost 0.021 ns instead. This is the weakness that ECO 8c showed in
-small: once the sizing has resized a driver, the timer takes that driver's net from the
-placement estimate and no longer from the extraction, and along this path the estimate
-reads the long nets across the SRAM wall about 0.2 ns faster than their extraction. With
+small (+0.130 ns judged, +0.010 ns routed). The likely cause, not confirmed: once the sizing
+has resized a driver, the timer takes that driver's net from the placement estimate and no
+longer from the extraction, and along this path the estimate reads the long nets across the
+SRAM wall about 0.2 ns faster than their extraction. A scratch session meant to show it
+(``repair_timing`` on the trial's first-round database with its extraction, then the path's
+loads read again) crashed in ``repair_timing`` with a segmentation fault, since it left out
+the round's routing setup; it was not run again. With
 every net routed again the same error was hidden in the reroute's own spread. The third
 round (margin 0.2 ns) started at 02:52 from -0.033 ns; its result is not part of this
 record.
@@ -312,7 +316,7 @@ What was not run, and the weaknesses found
 - The FIFO count's path keeps the thinnest slack of the chip (+0.010 ns in the flow). It is
   a structural limit of the RTL as placed (an increment across an SRAM wall into a ripple
   carry); the ECO only sizes it.
-- The ECO judges a resized driver's net on placement estimates, which read the long nets
+- The ECO appears to judge a resized driver's net on placement estimates, which read the long nets
   across the SRAM walls about 0.2 ns faster along this path than their extraction. With
   only the changed nets routed, that error decides the FIFO path: +0.010 ns in ECO 8c, and
   -0.012 ns and -0.033 ns after the trial's first and second rounds. A clean checkout of the
@@ -321,3 +325,9 @@ What was not run, and the weaknesses found
   its wire), and clock the FIFO count's registers later from the extracted slack before any
   sizing, as the skew step does for endpoints the sizing leaves under 0.05 ns; at the cause,
   the count's increment should not cross an SRAM wall.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of a724613 with an empty HOME (30 min 23 s, beside the
+trial at four threads). The later commits change records and documents only.
