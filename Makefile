@@ -102,8 +102,8 @@ $(BUILD)/final.odb: $(BUILD)/eco3.odb
 
 # timing repair on the routed database; each round routes the nets that it changed and
 # keeps every other net's wires (ECO_REROUTE = changed), or routes every net again (all).
-# A trial of these rounds on route 8's routed database ended its first two rounds at -0.012
-# and -0.033 ns on the FIFO count's path, which the sizing had judged above its margin
+# A trial of these rounds on route 8's routed database ended its three rounds at -0.012,
+# -0.033 and -0.002 ns on the FIFO count's path, which the sizing had judged above its margin
 # (runs/eco8.rst): a known weakness of the rounds, not yet fixed.
 ECO_REROUTE ?= changed
 export ECO_REROUTE

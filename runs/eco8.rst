@@ -289,8 +289,21 @@ SRAM wall about 0.2 ns faster than their extraction. A scratch session meant to 
 loads read again) crashed in ``repair_timing`` with a segmentation fault, since it left out
 the round's routing setup; it was not run again. With
 every net routed again the same error was hidden in the reroute's own spread. The third
-round (margin 0.2 ns) started at 02:52 from -0.033 ns; its result is not part of this
-record.
+round (margin 0.2 ns), 02:52 to 03:19, found 34 endpoints under its margin, resized 15
+cells and swapped pins on 18, judged the path at +0.191 ns, and routed 82 nets:
+
+.. code-block:: text
+
+   status: eco3: routed setup -0.033 ns, TNS -0.0 ns, hold 0.020 ns
+   status: eco3: 3 hold delay cells on setup-critical paths shortened, 1 kept for hold
+   status: eco3: 82 nets changed and routed again, every other net keeps its wires
+   status: eco3: 0 antenna violations before round 1
+   status: eco3: 0 router markers
+   status: eco3: repaired setup -0.002 ns, TNS -0.0 ns, hold 0.035 ns
+
+The trial's final database thus misses setup by about 2 ps on the same path in the flow's
+own extraction (the next endpoint at +0.14 ns); it was not streamed or signed off. Its three
+rounds took 2 h 43 min at four threads.
 
 Route 8's first round changed 3,674 nets, since its legalization moved unchanged cells too;
 here 959 nets changed, and only they were routed. The routing of the changed nets took 26
@@ -319,7 +332,7 @@ What was not run, and the weaknesses found
 - The ECO appears to judge a resized driver's net on placement estimates, which read the long nets
   across the SRAM walls about 0.2 ns faster along this path than their extraction. With
   only the changed nets routed, that error decides the FIFO path: +0.010 ns in ECO 8c, and
-  -0.012 ns and -0.033 ns after the trial's first and second rounds. A clean checkout of the
+  -0.012, -0.033 and -0.002 ns after the trial's three rounds. A clean checkout of the
   present flow is therefore likely to end its rounds short on that path. Fixes to try in the
   next run: keep the extraction for nets whose pins did not change (a resized driver keeps
   its wire), and clock the FIFO count's registers later from the extracted slack before any
@@ -330,4 +343,5 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed on a clean clone of a724613 with an empty HOME (30 min 23 s, beside the
-trial at four threads). The later commits change records and documents only.
+trial at four threads). The later commits change records, documents and a comment in the
+Makefile only.

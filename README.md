@@ -79,8 +79,8 @@ Open, each with its reason in signoff/pending or below:
   ECO round of the present flow, not a clean-checkout run: the present flow's first two
   rounds also buffer every SRAM input pin over its slew limit and route only the nets they
   change, so a clean checkout gives other rounds than route 8's. A trial of those rounds on
-  route 8's routed database at four threads ended its first round at -0.012 ns and its
-  second at -0.033 ns, on the FIFO path below (runs/eco8.rst): the likely cause, not yet
+  route 8's routed database at four threads ended its three rounds at -0.012, -0.033 and
+  -0.002 ns, on the FIFO path below (runs/eco8.rst): the likely cause, not yet
   confirmed, is that once a round has resized a driver it times that driver's long net on the
   placement estimate, which reads the nets
   across the SRAM wall about 0.2 ns fast, and with only the changed nets routed the error is
