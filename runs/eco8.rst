@@ -316,9 +316,11 @@ What was not run, and the weaknesses found
 - No run from a clean checkout of the present flow. A clean checkout makes the first two
   ECO rounds again with the present scripts (every SRAM input pin over its slew limit, the
   changed nets alone routed), so its results will differ from ECO 8c's; that run is the
-  release run still to come. With the rounds routing only their changed nets, the flow
-  should fit one session (route 8's flow took 6 h 56 min, of which 3 h 11 min for two
-  ECO rounds that routed every net; ECO 8c's round took 45 minutes at four threads).
+  release run still to come. With the rounds routing only their changed nets, the whole run
+  may take about five and a half hours at twelve threads, an estimate not yet measured
+  (route 8's flow took 6 h 56 min, of which 3 h 11 min for two ECO rounds that routed every
+  net; ECO 8c's round took 45 minutes and the trial's three rounds 2 h 43 min at four
+  threads).
 - ECO 8a's database (every net routed again, +0.056 ns) did not finish its sign-off: two
   sign-off runs side by side (ECO 8a's and a first one of ECO 8c's, at seven threads each)
   exhausted the machine's memory (47 GB), and the kernel ended ECO 8a's after 18 minutes.
