@@ -104,7 +104,8 @@ $(BUILD)/final.odb: $(BUILD)/eco3.odb
 # keeps every other net's wires (ECO_REROUTE = changed), or routes every net again (all).
 # A trial of these rounds on route 8's routed database ended its three rounds at -0.012,
 # -0.033 and -0.002 ns on the FIFO count's path, which the sizing had judged above its margin
-# (runs/eco8.rst): a known weakness of the rounds, not yet fixed.
+# on placement estimates (runs/eco8.rst); the timing repairs now judge the nets that they
+# change on their global routes (eco.tcl, runs/eco9.rst).
 ECO_REROUTE ?= changed
 export ECO_REROUTE
 ECO_SCRIPTS := $(COMMON) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl \

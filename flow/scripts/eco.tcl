@@ -46,6 +46,32 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
+# nets whose pins changed, or whose cells moved or were resized, since the snapshot
+proc cell_place {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc changed_nets {block pins_before places_before} {
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      lappend changed $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne [cell_place $inst]} {
+        lappend changed $net
+        break
+      }
+    }
+  }
+  return $changed
+}
+
 # repairs
 remove_fillers
 set outer_band [close_outer_band $block]
@@ -59,7 +85,6 @@ estimate_parasitics -placement
 read_spef -corner slow $build/${eco}_parasitics/before/slow.spef
 read_spef -corner fast $build/${eco}_parasitics/before/fast.spef
 status "$eco: new nets estimated, extraction kept [report_stage ${eco}_estimated]"
-global_route -start_incremental
 
 # Antenna diodes count as loads in repair_design but not at sign-off, so on route 4 it took
 # 75 nets that are over the fanout limit of 8 only by their diodes, the reset tree among
@@ -87,6 +112,35 @@ foreach net [$block getNets] {
 set_dont_touch $diode_nets
 repair_design
 unset_dont_touch $diode_nets
+
+# The timing repairs judge each net that they change on its global route, and every net
+# that no repair has changed keeps its extracted parasitics. On placement estimates, the
+# trial of these rounds on route 8's routed database judged its second and third rounds at
+# +0.105 and +0.191 ns and routed them at -0.033 and -0.002 ns on the FIFO count's path
+# (runs/eco8.rst): on that database, the 300 nets of most wire capacitance were estimated at
+# 0.82 of their extracted capacitance (median; 0.55 at the tenth percentile) on placement
+# and at 0.94 (0.85) on global routes, and the FIFO path's u_fifo.rotation_phase[0] at
+# 0.104 and 0.169 pF against 0.204 extracted (runs/eco9.rst). repair_design keeps the
+# placement source: on global routes it stopped with RSZ-0074 on a net whose global route
+# missed a pin.
+global_route -congestion_iterations 100 -allow_congestion
+estimate_parasitics -global_routing
+set changed_names {}
+set new_nets 0
+foreach net [changed_nets $block $pins_before $places_before] {
+  if {[dict exists $pins_before [$net getName]]} {
+    lappend changed_names [$net getName]
+  } else {
+    incr new_nets
+  }
+}
+foreach corner {slow fast} {
+  set kept [filter_spef $build/${eco}_parasitics/before/$corner.spef \
+    $build/${eco}_parasitics/kept_$corner.spef $changed_names]
+  read_spef -corner $corner $build/${eco}_parasitics/kept_$corner.spef
+}
+status "$eco: [llength $changed_names] nets changed and $new_nets made by repair_design on global-route estimates, $kept kept extracted [report_stage ${eco}_groute]"
+global_route -start_incremental
 # Every violating endpoint is worked on, with a margin: routing every net again moved the
 # worst endpoints of route 7 by up to 0.08 ns either way (ECO 7: -0.075 ns before routing,
 # -0.057 after; ECO 7b: a path at -0.04 ns ended at -0.12), and ECO 7c's three worst
@@ -195,9 +249,6 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 # Only new, resized and moved cells are legalized: every other cell is locked around the
 # placer, so that its nets keep their wires. If the placer cannot legalize them so, it runs
 # again with every cell free.
-proc cell_place {inst} {
-  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -217,25 +268,7 @@ if {$placer_error} {
 }
 global_route -end_incremental
 
-# nets whose pins changed, or whose cells moved or were resized
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    lappend touched $net
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne [cell_place $inst]} {
-      lappend touched $net
-      break
-    }
-  }
-}
+set touched [changed_nets $block $pins_before $places_before]
 
 # ECO_REROUTE "changed" routes the changed nets alone and keeps every other net's wires;
 # "all" routes every signal and clock net again from the new guides. Routing every net

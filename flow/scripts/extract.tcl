@@ -41,3 +41,58 @@ proc extract_like_signoff {folder} {
     read_spef -corner fast $folder/fast.spef
   }
 }
+
+# A copy of a SPEF without the parasitics of the named nets, which then keep the estimates
+# that they have when it is read; returns the number of nets that it keeps. Every named net
+# must be in the SPEF. Names are compared without their escapes.
+proc filter_spef {from to names} {
+  set dropped_names [dict create]
+  foreach name $names {
+    dict set dropped_names [string map {\\ {}} $name] 1
+  }
+  set dropped [dict create]
+  set source [open $from]
+  set target [open $to w]
+  set section header
+  set skip 0
+  set kept 0
+  while {[gets $source line] >= 0} {
+    if {$section ne "nets" && [string match {\*D_NET *} $line]} {
+      set section nets
+    }
+    switch $section {
+      header {
+        if {$line eq "*NAME_MAP"} {
+          set section map
+        }
+      }
+      map {
+        if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]
+            && [dict exists $dropped_names [string map {\\ {}} $name]]} {
+          dict set dropped $index 1
+        }
+      }
+      nets {
+        if {[regexp {^\*D_NET (\S+) } $line -> index]} {
+          set skip [dict exists $dropped $index]
+          if {!$skip} {
+            incr kept
+          }
+        }
+        if {$skip} {
+          if {$line eq "*END"} {
+            set skip 0
+          }
+          continue
+        }
+      }
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {[dict size $dropped] != [dict size $dropped_names]} {
+    error "filter_spef: [dict size $dropped_names] nets named, [dict size $dropped] found in $from"
+  }
+  return $kept
+}
