@@ -1,5 +1,6 @@
-# continuous integration: model tests, the bench under sign-off, the flow through
-# placement, the early sign-off on the placed database and the floorplan check
+# continuous integration: model tests, the test of the ECO's SPEF filter, the bench under
+# sign-off, the flow through placement, the early sign-off on the placed database and the
+# floorplan check
 
 CI_OUT := build/ci
 
@@ -9,6 +10,7 @@ ci: test-model function-check flow early-check
 
 test-model:
 	python3 tests/model/test_correlator_model.py
+	tclsh tests/flow/test_filter_spef.tcl
 
 function-check:
 	signoff run signoff/santolina_corr.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
