@@ -1,0 +1,152 @@
+ECO 9: the rounds' timing repairs judged on global routes
+========================================================
+
+A trial of the flow's three ECO rounds on route 8's routed database (runs/eco8.rst) ended
+them at -0.012, -0.033 and -0.002 ns in the flow's extraction, all on the FIFO count's path
+(``u_fifo.rotation_phase[0]`` to ``u_fifo.sample_count[19]``), although the sizing of the
+second and third rounds had judged the design at +0.105 and +0.191 ns. This record finds the
+cause, shows the fix on the trial's third round, and holds the release run that follows.
+
+The cause
+---------
+
+Each round reads its input's extraction over a placement estimate of every net, so that the
+nets that its repairs make have parasitics. OpenROAD's resizer, though, estimates again every
+net that a repair touches (a resized load or driver, a swapped pin), and did so on the
+placement source, a Steiner tree at the flow's fitted wire RC that does not see the detours
+around the SRAMs.
+
+``runs/eco9_netcaps.tcl`` read the wire capacitance of nets of the trial's second-round
+database (the third round's input) on three sources: the round's own extraction, the
+placement estimate and the global-route estimate (``global_route`` with the flow's layer
+adjustments, then ``estimate_parasitics -global_routing``). For the nets of the FIFO path,
+in pF at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (its driver)
+     - extracted
+     - placement
+     - global route
+   * - ``rotation_phase[0]`` (the flop's Q)
+     - 0.2044
+     - 0.1038
+     - 0.1689
+   * - ``net5208`` (``gain5209``)
+     - 0.4638
+     - 0.3467
+     - 0.4170
+   * - ``net5206`` (``gain5207``)
+     - 0.6145
+     - 0.4357
+     - 0.6126
+   * - ``wall_net_236`` (``wall_buffer_236``)
+     - 0.1768
+     - 0.1397
+     - 0.1375
+   * - ``wall_net_2`` (``wall_buffer_2``)
+     - 0.1662
+     - 0.1620
+     - 0.1642
+
+For the 300 signal nets of most extracted wire capacitance, the ratio of the estimate to the
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - median
+     - 10th percentile
+     - 90th percentile
+     - least
+     - most
+   * - placement
+     - 0.817
+     - 0.549
+     - 1.081
+     - 0.290
+     - 1.435
+   * - global route
+     - 0.935
+     - 0.845
+     - 1.075
+     - 0.786
+     - 1.409
+
+A first version of the script also timed the design on each source for every net (clock
+nets included): the worst path through ``u_fifo.rotation_phase[*]/Q`` read -0.033 ns on the
+extraction, +0.205 ns on placement estimates and -0.002 ns on global routes. The placement
+estimate of a long net across the SRAM wall is about half its routed capacitance here, so a
+repair that touched such a net saw the path about 0.2 ns faster than it would route.
+
+The fix (2a6d681)
+-----------------
+
+Each round now runs ``repair_design`` as before (placement source, extraction over it), then
+routes every net globally (``global_route -congestion_iterations 100 -allow_congestion``),
+estimates on those routes, and reads back a copy of its input's extraction without the nets
+that ``repair_design`` changed (``filter_spef`` in ``flow/scripts/extract.tcl``), so every
+unchanged net keeps its extraction and the nets that the timing repairs touch are estimated
+again on their global routes. ``repair_design`` itself stays on the placement source: on
+global routes it stopped at once with
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire8320/X' and net 'net8319' at grid (925200, 1278000): found route to 1 pins, expected 2
+
+``filter_spef`` fails when a named net is missing from the SPEF; ``tests/flow/test_filter_spef.tcl``
+(in ``make ci``) checks that, and was seen failing on a filter that skips nothing and on one
+that only warns.
+
+The check on the trial's third round
+------------------------------------
+
+The third round was run again on the trial's second-round database and its extraction, with
+the fix (4 threads, ``ECO_SETUP_MARGIN_NS = 0.2``, outside the repository's build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - third round
+     - sizing's judgement (worst endpoint)
+     - changed nets routed
+     - setup after routing (flow's extraction)
+     - hold
+   * - trial, placement estimates (runs/eco8.rst)
+     - +0.191 ns (``u_fifo.sample_count[19]``); 15 cells resized, 18 pin swaps
+     - 82
+     - -0.002 ns (``u_fifo.sample_count[19]``)
+     - +0.035 ns
+   * - with the fix
+     - +0.156 ns (``g_engine[1].u_engine.u_loop.stage4[52]``); 19 resized, 22 pin swaps
+     - 99
+     - +0.101 ns (``u_fifo.sample_count[19]``)
+     - +0.023 ns
+
+.. code-block:: text
+
+   status: eco3: 0 nets changed and 0 made by repair_design on global-route estimates, 92832 kept extracted setup -0.033 ns, TNS -0.0 ns, hold 0.020 ns
+   status: eco3: 99 nets changed and routed again, every other net keeps its wires
+   status: eco3: 1 antenna violations before round 1
+   status: eco3: 0 antenna violations before round 2
+   status: eco3: 0 router markers
+   status: eco3: 0 antenna violations after routing
+   status: eco3: repaired setup 0.101 ns, TNS 0.0 ns, hold 0.023 ns
+
+The FIFO path is still the worst endpoint after routing, 0.055 ns under what the sizing
+judged for the design: the global-route estimate is itself low on such nets (0.169 against
+0.204 pF above). This check was not streamed or signed off.
+
+Weaknesses left
+---------------
+
+- The global routes of 8 nets missed a pin when every net was estimated (those nets then
+  took their extraction), and during the sizing the resizer warned so for 20 more nets that
+  it had touched (``EST-0026 Missing route to pin``): their estimates leave out a branch. The same
+  global routes stopped ``repair_design`` (RSZ-0074), which therefore stays on placement
+  estimates for the nets that it makes.
+- The global-route estimate of the longest nets is still about 6% under the extraction
+  (median of the 300 above), so a round's sizing still judges a touched long net a little
+  fast.
