@@ -150,3 +150,64 @@ Weaknesses left
 - The global-route estimate of the longest nets is still about 6% under the extraction
   (median of the 300 above), so a round's sizing still judges a touched long net a little
   fast.
+
+Route 9: the release run of 2a6d681
+-----------------------------------
+
+Between 55b42b6 (route 8, a ``make signoff`` from a clean checkout, runs/route8.rst) and
+2a6d681 no file that the stages up to ``routed.odb`` read changed (``git diff --stat``): the
+changes are in the ECO's scripts (``eco.tcl``, ``extract.tcl``, ``extract_db.tcl``,
+``write_data.tcl``, read only by the ECO rounds and, for ``extract.tcl``, the views), the Makefile's ECO rules and comments,
+documents and records. Route 9
+therefore took route 8's build folder up to ``routed.odb`` (a copy without its ECO rounds,
+GDS, views and sign-off) and ran, in a clean clone of 2a6d681:
+
+.. code-block:: text
+
+   make signoff THREADS=11 -o build/santolina_corr/routed.odb
+
+which made the three ECO rounds, the GDS and the views, then ran the sign-off with
+``--record`` and the project's own checks, as the release target does.
+
+The rounds, in the flow's extraction at the slow corner (sizing's judgement on its
+estimates, before routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - input
+     - sizing judged
+     - registers clocked later
+     - nets routed again
+     - after routing (setup, hold)
+     - time
+   * - eco
+     - -0.411 ns, TNS -3.9 ns
+     - -0.187 ns (``stage4[49]`` of engine 1's loop); 29 resized, 36 pin swaps
+     - 1 (3 buffers)
+     - 984 (387 SRAM pins buffered, 105 shift-hold cells)
+     - -0.176 ns, +0.040 ns
+     - 53 min
+   * - eco2
+     - -0.176 ns
+     - -0.285 ns (``stage4[48]``); 12 resized, 9 pin swaps
+     - 5 (10 buffers)
+     - 82
+     - +0.002 ns, +0.050 ns
+     - 17 min
+   * - eco3 (margin 0.2 ns)
+     - +0.002 ns
+     - +0.079 ns (``stage4[50]``); 29 resized, 39 pin swaps
+     - 0
+     - 137
+     - +0.060 ns, +0.049 ns
+     - 26 min
+
+The worst endpoints after the first round are all ``u_loop.stage4[48..52]`` of engine 1,
+from ``s3_result[36]``, whose Q drives a 0.224 pF wire (0.85 ns at the flop) into three
+gain buffers; the skew step of the second round clocked them later. In the second round the
+sizing ended worse than it started (-0.176 to -0.285 ns) and the path routed at +0.002 ns:
+the likely reason, not checked, is that a move that the resizer tries and undoes still leaves
+the nets that it touched on their global-route estimate, which for some nets lies above the
+extraction (up to 1.41 times it above).
