@@ -147,7 +147,7 @@ in operation, where gates at both ends of every chain hold ``scan_out`` low.
      - content
    * - scan
      - ``test_mode``, ``scan_en``, ``clk_core``, ``fe_data[5:0]`` in, ``scan_out[5:0]`` out
-     - six chains, five of 2,558 flops and one of 2,557 in route 6 and route 8; the 81 TAP flops are off
+     - six chains, five of 2,558 flops and one of 2,557 in route 6, route 8 and route 9; the 81 TAP flops are off
        the chains
    * - TAP
      - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``
@@ -159,7 +159,7 @@ in operation, where gates at both ends of every chain hold ``scan_out`` low.
        with done, running and one fail bit per SRAM (interface specification, JTAG)
 
 No test patterns are delivered with the design. The chains were checked by a shift
-simulation of route 6's and route 8's final netlists (``make scan-shift``, 43,499 shift cycles through all
+simulation of route 6's, route 8's and route 9's final netlists (``make scan-shift``, 43,499 shift cycles through all
 six chains), and the MBIST through the TAP by a simulation of the same netlists
 (``make gl-mbist``, done with no fail from four start states).
 
@@ -214,25 +214,26 @@ grid's TopMetal1 and TopMetal2 stripes cross it, with no vias down.
 Known limits
 ------------
 
-ECO 8c (runs/eco8.rst), route 8's database with a third ECO round of the present flow, is
-not signed off: its sign-off ends ``SIGNOFF OPEN santolina_corr (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record``,
+Route 9 (runs/eco9.rst), the present flow's three ECO rounds, GDS and views on route 8's
+routed database, is not signed off: its sign-off ends ``SIGNOFF OPEN santolina_corr (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record``,
 with the one item below listed with its cause in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ECO 8c
+     - route 9
      - effect at the pins
    * - DRC
      - 780 NW.b1 markers at the SRAM seams, which rest on sign-off's black-box SRAM and are
        clean in the kit's deck on the full layouts (``make sram-seam``)
      - none, if the kit's deck on the full SRAM layouts is taken as the reference
 
-Setup passes at the slow corner by +0.009848 ns at worst, on the FIFO's sample counter
-(``u_fifo.rotation_phase[0]`` to ``u_fifo.sample_count[19]``), so the chip meets 137.5 MHz
-at the slow corner with 10 ps to spare on that path. Hold passes in every mode at every
-corner (+0.043543 ns at worst, in shift at the fast corner), and the electrical limits, the
-clock pins, routing, LVS, power, IR drop and the checks of function pass in ECO 8c's
-sign-off. Route 8, the release run of 55b42b6, missed setup by 1 ps at that endpoint and one
-SRAM write-enable's slew by 5 ps (runs/route8.rst).
+Setup passes at the slow corner by +0.060118 ns at worst, in engine 1's loop
+(``u_loop.s3_result[36]`` to ``u_loop.stage4[50]``), so the chip meets 137.5 MHz at the slow
+corner with 60 ps to spare. Hold passes in every mode at every corner (+0.040545 ns at worst,
+in shift at the fast corner), and the electrical limits, the clock pins, routing, LVS, power,
+IR drop and the checks of function pass in route 9's sign-off. Route 8, the release run of
+55b42b6, missed setup by 1 ps on the FIFO's sample counter and one SRAM write-enable's slew
+by 5 ps (runs/route8.rst); ECO 8c, a third round on route 8's, passed both by 10 ps
+(runs/eco8.rst).

@@ -241,3 +241,21 @@ corner in ``func`` unless the row says otherwise.
      - 
      - 0 router markers; routing, LVS pass; DRC: NW.b1 780 (``tool:`` row) only; SIGNOFF OPEN, 28 passed
      - clock pins pass; no pin over a slew, capacitance or fanout limit
+   * - ECO 9 check (eco9.rst)
+     - 2a6d681's third ECO round on the trial's second round (route 8's routed database), at four threads
+     - third ECO round with the timing repairs judged on global routes (99 changed nets routed); not streamed or signed off
+     - +0.101 (flow's extraction, slow; the trial on placement estimates: -0.002)
+     - 0
+     - +0.023 (flow's extraction, func, fast)
+     - 
+     - 0 router markers
+     - 
+   * - route 9 (eco9.rst), sign-off OPEN
+     - 2a6d681, ``make signoff THREADS=11 -o build/santolina_corr/routed.odb`` in a clean clone on route 8's build folder up to its routed database
+     - three ECO rounds (984, 82 and 137 changed nets routed), streamed with its views; full sign-off (``--record``), own checks
+     - +0.060118 (sign-off, slow); every endpoint passes
+     - 0
+     - +0.040545 (shift, fast); every mode passes
+     - 
+     - 0 router markers; routing, LVS pass; DRC: NW.b1 780 (``tool:`` row) only; SIGNOFF OPEN, 28 passed
+     - clock pins pass; no pin over a slew, capacitance or fanout limit

@@ -211,3 +211,51 @@ sizing ended worse than it started (-0.176 to -0.285 ns) and the path routed at 
 the likely reason, not checked, is that a move that the resizer tries and undoes still leaves
 the nets that it touched on their global-route estimate, which for some nets lies above the
 extraction (up to 1.41 times it above).
+
+The sign-off (``signoff run signoff/santolina_corr.toml -j 11 --record``, from the release
+target in the clean clone, which holds the locked limits' folder in its place, so the lock
+was compared):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        60 of 60 items passed, 446 s
+   PASS  electrical   28 of 28 items passed, 393 s
+   PASS  clocks       24 of 24 items passed, 661 s
+   PASS  routing      5 of 5 items passed, 868 s
+   PASS  gatesim      22 of 22 items passed, 1204 s
+   PASS  ir           2 of 2 items passed, 1233 s
+   PASS  mutants      2 of 2 items passed, 1551 s
+   PASS  lvs          24 of 24 items passed, 3236 s
+   OPEN  drc          3 of 4 items passed, 6453 s
+           fail rule/NW.b1: 780 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' [...] [open: tool: ...]
+   figures: bench_dropped_samples=0 synth_cells=68330 die_area_um2=7.3116e+06 core_area_um2=3.9834e+06 cell_area_um2=1.8279e+06 wire_length_um=8.1806e+06 power_mw=176.02 period_ns=7.272 setup_slack_ns=0.060118 hold_slack_ns=0.040545 timed_endpoints=1.5864e+05 exceptions=15 excepted_endpoints=31472 max_delays_ns=21.812
+   SIGNOFF OPEN santolina_corr (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed too (design, size, placement, structure, antenna, crossings, equiv,
+macros, grid, coverage, bench, parasitics, corners, exceptions, constrained, sdc, power,
+rtl, goals). Worst slack by mode and corner in sign-off's timing tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slow setup, hold
+     - typical setup, hold
+     - fast setup, hold
+   * - func, bist
+     - +0.060118, +0.140143
+     - +2.761705, +0.096752
+     - +4.202259, +0.049359
+   * - shift
+     - +7.430205, +0.140049
+     - +10.203897, +0.096752
+     - +11.610149, +0.040545
+
+The flow's extraction read +0.060 ns of setup after the third round, and the slow view
++0.060 ns, as sign-off did (+0.060118 ns); the fast view's hold in func, 0.049 ns, is
+sign-off's +0.049359 ns. The worst setup endpoints are ``stage4[50]``, ``[51]`` and ``[52]``
+of engine 1's loop from ``s3_result[36]`` (+0.060118, +0.077195, +0.082428 ns). Power on the
+peak workload is 176.02 mW (internal 137.89, switching 38.10, leakage 0.03; the nine SRAMs
+17.39, summed from sign-off's instance table), static drop 0.64% on VDD (7.62 mV) and 0.72%
+on VSS (8.63 mV). The sign-off took 1 h 48 min at eleven threads; drc was the last to end.
