@@ -169,20 +169,19 @@ Supplies
 VDD and VSS feed the core through six pads each, two on the east and north sides and one
 on the west and south sides. IOVDD and IOVSS feed the pad ring through three pads each.
 
-Route 8, the release run, draws 176.09 mW on the peak workload at the typical corner
-(1.2 V), about 147 mA a rail: internal 137.9 mW, switching 38.2 mW, leakage 0.03 mW; by
-group, the clock network 56.8 mW (the buffers and gates that sign-off's power analysis groups
-as clock) and the SRAMs 17.4 mW. Its sign-off finds a static drop of 7.63 mV (0.64%) on VDD
-and 8.65 mV (0.72%) on VSS at that load, against 1.6%. ``make current-density`` on that
-analysis gives, at 1.25 times peak and against 70% of the technology LEF's DC limit: Metal1
-50.7% on a 0.44 um VSS followpin at (1110.4, 2207.5) um, Metal2 7.8%, Metal3 4.9%, Metal4
-16.5%, Metal5 21.7%, TopMetal1 12.2%, TopMetal2 10.1%, and the vias at most 16.8% (TopVia1),
-10.8% (TopVia2) and 9.9% (Via1 to Via4), with the pad currents below. The check judges a link
-on a row cell's pin off the grid at that cell's own current (design plan, Power grid). The
-SRAMs' share of these figures is an estimate (design plan, Power grid). IOVDD and IOVSS
-currents were not analyzed. Route 6, the first release run, drew 175.95 mW with 0.62% and
-0.74% of drop. ECO 8c, route 8's database after a third ECO round, reads the
-same power by kind and by group and the same drop in its own sign-off.
+Route 9, the database of the last sign-off run, draws 176.02 mW on the peak workload at
+the typical corner (1.2 V), about 147 mA a rail: internal 137.9 mW, switching 38.1 mW,
+leakage 0.03 mW, the SRAMs 17.4 mW (summed from sign-off's instance table). Its sign-off
+finds a static drop of 7.62 mV (0.64%) on VDD and 8.63 mV (0.72%) on VSS at that load,
+against 1.6%. ``make current-density`` on that analysis gives, at 1.25 times peak and
+against 70% of the technology LEF's DC limit: Metal1 50.6% on a 0.44 um VSS followpin at
+(1110.4, 2207.5) um, Metal2 7.8%, Metal3 4.9%, Metal4 16.4%, Metal5 21.7%, TopMetal1 12.2%,
+TopMetal2 10.0%, and the vias at most 16.8% (TopVia1), 10.8% (TopVia2) and 8.5% (Via1 to
+Via4), with the pad currents below. The check judges a link on a row cell's pin off the grid
+at that cell's own current (design plan, Power grid). The SRAMs' share of these figures is
+an estimate (design plan, Power grid). IOVDD and IOVSS currents were not analyzed. Route 8,
+the release run of 55b42b6, drew 176.09 mW (the clock network 56.8 mW in sign-off's power
+groups) with the same drop; route 6, the first release run, 175.95 mW with 0.62% and 0.74%.
 
 .. list-table::
    :header-rows: 1
@@ -195,9 +194,9 @@ same power by kind and by group and the same drop in its own sign-off.
      - 33.9
    * - south
      - 30.1
-     - 38.4
+     - 38.3
    * - east (``_0``, ``_1``)
-     - 34.1, 30.6
+     - 34.0, 30.6
      - 32.2, 24.7
    * - north (``_0``, ``_1``)
      - 35.3, 25.3

@@ -259,3 +259,17 @@ of engine 1's loop from ``s3_result[36]`` (+0.060118, +0.077195, +0.082428 ns). 
 peak workload is 176.02 mW (internal 137.89, switching 38.10, leakage 0.03; the nine SRAMs
 17.39, summed from sign-off's instance table), static drop 0.64% on VDD (7.62 mV) and 0.72%
 on VSS (8.63 mV). The sign-off took 1 h 48 min at eleven threads; drc was the last to end.
+
+The own checks, run by the release target on route 9's database after the sign-off:
+
+.. code-block:: text
+
+   SCAN PASS                       (six chains, 2,558 x 5 and 2,557 flops, 43,499 shift cycles)
+   GL-MBIST PASS                   (nine SRAMs, four start states, IDCODE 15c0c001)
+   FOUR-STATE PASS                 (1,606 core cycles checked)
+   CURRENT DENSITY PASS: worst 50.6%   (Metal1 0.44 um VSS followpin at (1110.43, 2207.52))
+   SEAM PASS                       (metal1_pin_Offgrid: 16, the SRAM's own pins)
+
+``make signoff`` ended with both results 0 (``signoff.rc`` and ``own_checks.rc``).
+``--release`` was not run on route 9: under its bars the open NW.b1 row fails ``drc``, as it
+did on route 8.
