@@ -79,8 +79,8 @@ Open, each with its reason in signoff/pending or below:
   route 3, route 4, route 6, ECO 7b, ECO 7e, ECO 7e2, route 8 and ECO 8c; `make sram-seam`
   stands in and passes.
 - Setup margin: +0.060118 ns at worst in route 9, on engine 1's loop (`s3_result[36]`, whose
-  flop drives a 0.224 pF wire, to `stage4[48..52]`), which the ECO's sizing and its skew step
-  repair; the FIFO count's path, the worst since route 8, is no longer among the worst five.
+  flop drove a 0.224 pF wire after the first ECO round, to `stage4[50..52]`), which the ECO's
+  sizing and its skew step repair; the FIFO count's path, the worst from route 8 to ECO 8c, is at +0.188906 ns.
   The ECO sizes cells only, and a round's sizing still judges touched long nets about 6% fast
   on their global routes (runs/eco9.rst).
 - Release 1.0: route 9 restarts the flow at the ECO on route 8's routed database, with no
