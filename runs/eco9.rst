@@ -273,3 +273,7 @@ The own checks, run by the release target on route 9's database after the sign-o
 ``make signoff`` ended with both results 0 (``signoff.rc`` and ``own_checks.rc``).
 ``--release`` was not run on route 9: under its bars the open NW.b1 row fails ``drc``, as it
 did on route 8.
+
+``.ci/run`` passed on a clean clone of 8486805 with an empty HOME (26 min 37 s; the SPEF
+filter's test, the function checks, the flow through placement with the floorplan check and
+the early sign-off); the later commit changes the README only.
