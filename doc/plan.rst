@@ -638,17 +638,33 @@ both pin edges.
      - code pair, MX, back to back with E1's code pair
      - state SRAM, west, flush with the core edge, R0
 
-Two SRAMs that sit back to back keep a 1 um seam between them, half on each side of the
-band edge, because their edge wells would otherwise be closer than the kit's 1.8 um between
-NWells of different nets (NW.b1), and their edge Metal2 shapes closer than M2.b allows.
-Metal2 to Metal4 are blocked in the seam.
+Two SRAMs that sit back to back keep a 2 um seam between them, half on each side of the
+band edge. Metal2 to Metal4 are blocked in the seam, since the SRAMs' edge Metal2 shapes
+would otherwise be closer than M2.b allows. The seam's width follows from the kit's SRAM
+layout and rule NW.b1:
 
-Sign-off's DRC reads the SRAM as a black box and keeps of it only the array NWell strips,
-without the taps that tie them, so it flags them at both seams (780 NW.b1 markers in route
-4). The kit's deck on two full SRAM layouts back to back (``make sram-seam``) finds nothing
-at the 1 um seam and 260 NW.b markers at 0.6 um, so the seam is judged by that check.
+- In the kit's layout of the SRAM, the array's NWell runs in vertical strips (the bit-cell
+  column wells, 0.78 um wide, and the tap columns, 1.15 um wide, 1.66 um apart side by
+  side). At the array edge, the macro's top edge in its own frame, the strips reach the LEF
+  outline: 0 um inside it. At the pin edge they stand 0.225 um beyond the outline (the
+  layout reaches y = -0.225 um). ``scripts/sram_seam/wells.py`` measures both.
+- Back to back, the macros face each other with their array edges (R0 below, MX above), so
+  facing strips stand exactly the seam apart. No two SRAMs face each other with a pin edge.
+- Sign-off's DRC reads the SRAM as a black box and keeps of it the array NWell strips
+  without the taps that tie them, so strips of facing SRAMs count as wells of different
+  nets, for which NW.b1 asks 1.8 um.
+- The plan keeps 0.2 um beyond that, so the seam is 1.8 + 0.2 = 2.0 um. Its half, 1.0 um,
+  lies on the 0.005 um grid that the floorplan places the SRAMs on.
 
-Every SRAM keeps a 20 um halo free of rows. The macros of route 4 stand as follows, in die
+At the 1 um seam of route 9, sign-off counted 780 NW.b1 markers: one across the seam for
+each facing pair of strips, 1.0 um long (260 at the E0 to E1 seam and 520 at the E1 to E2
+seams). The floorplan check (``make check-floorplan``) holds ``SEAM_GAP_UM`` to this
+minimum and measures the facing wells of every pair of SRAMs as placed; it fails at 1 um.
+The kit's deck on two full SRAM layouts back to back, wells and taps included (``make
+sram-seam``), still checks the seam as drawn.
+
+Every SRAM keeps a 20 um halo free of rows. The macros stand as follows at the 2 um seam (the
+floorplan of route 10; route 4 to route 9 had each facing SRAM 0.5 um nearer its seam), in die
 coordinates, with the core from (354.24, 355.32) to (2350.08, 2351.16) um.
 
 .. list-table::
@@ -664,20 +680,20 @@ coordinates, with the core from (354.24, 355.32) to (2350.08, 2351.16) um.
      - 1138.72, 474.10
    * - E0 code data, code pilot
      - R0
-     - 354.24 and 1565.60, 901.32
-     - 1138.72 and 2350.08, 1020.10
+     - 354.24 and 1565.60, 900.82
+     - 1138.72 and 2350.08, 1019.60
    * - E1 state
      - MX
-     - 354.24, 1021.10
-     - 1138.72, 1139.88
+     - 354.24, 1021.60
+     - 1138.72, 1140.38
    * - E1 code data, code pilot
      - R0
-     - 354.24 and 1565.60, 1566.60
-     - 1138.72 and 2350.08, 1685.38
+     - 354.24 and 1565.60, 1566.10
+     - 1138.72 and 2350.08, 1684.88
    * - E2 code data, code pilot
      - MX
-     - 354.24 and 1565.60, 1686.38
-     - 1138.72 and 2350.08, 1805.16
+     - 354.24 and 1565.60, 1686.88
+     - 1138.72 and 2350.08, 1805.66
    * - E2 state
      - R0
      - 354.24, 2232.38

@@ -180,8 +180,20 @@ set width 784.48
 set height 118.78
 set band [expr {$core_side / 3.0}]
 set seam [expr {[setting SEAM_GAP_UM] / 2.0}]
-if {[setting SEAM_GAP_UM] < 1.0} {
-  miss "flow setting SEAM_GAP_UM is [setting SEAM_GAP_UM], under the 1 um that back-to-back SRAMs need"
+# The seam between SRAMs that face top edge to top edge (the plan's Floorplan section):
+# the array's NWell reaches the LEF outline at the top edge and stands 0.225 um beyond it
+# at the bottom edge, so facing wells stand the seam apart; the kit's NW.b1 asks 1.8 um
+# between wells of different nets, which sign-off's black-box view of the SRAM gives them,
+# and the plan keeps 0.2 um more.
+set well_reach {R0 {north 0.0 south 0.225} MX {north 0.225 south 0.0}}
+set nw_b1 1.8
+set seam_margin 0.2
+set seam_minimum [expr {$nw_b1 + [dict get $well_reach R0 north] + [dict get $well_reach MX south] + $seam_margin}]
+if {[setting SEAM_GAP_UM] < $seam_minimum - 1e-6} {
+  miss [format "flow setting SEAM_GAP_UM is %s, under the %.2f um that facing SRAM wells need" \
+          [setting SEAM_GAP_UM] $seam_minimum]
+} else {
+  pass [format "flow setting SEAM_GAP_UM %s, at least %.2f um" [setting SEAM_GAP_UM] $seam_minimum]
 }
 set expected [list \
   0 u_state      $core_x0 $core_y0 MX \
@@ -229,6 +241,33 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
       miss "[plain [[lindex $macros $i] getName]] overlaps [plain [[lindex $macros $j] getName]]"
     }
   }
+}
+# wells of SRAMs that stand above one another, as placed: the outline gap less the wells'
+# reach beyond each facing outline (R0's top edge is its north edge, MX's its south edge)
+set facing 0
+foreach a $macros {
+  foreach b $macros {
+    set boxa [$a getBBox]
+    set boxb [$b getBBox]
+    if {$a eq $b || [$boxa yMax] > [$boxb yMin] || [$boxa xMax] <= [$boxb xMin] || [$boxb xMax] <= [$boxa xMin]} {
+      continue
+    }
+    set gap [microns [expr {[$boxb yMin] - [$boxa yMax]}]]
+    if {$gap > 100.0} {
+      continue
+    }
+    set wells [expr {$gap - [dict get $well_reach [$a getOrient] north] - [dict get $well_reach [$b getOrient] south]}]
+    incr facing
+    if {$wells < $nw_b1 + $seam_margin - 1e-6} {
+      miss [format "wells of %s and %s stand %.3f um apart, under %.2f um" \
+              [plain [$a getName]] [plain [$b getName]] $wells [expr {$nw_b1 + $seam_margin}]]
+    } else {
+      pass [format "wells of %s and %s stand %.3f um apart" [plain [$a getName]] [plain [$b getName]] $wells]
+    }
+  }
+}
+if {$facing != 3} {
+  miss "$facing pairs of SRAMs face each other across a seam, the plan has 3"
 }
 set channel [expr {$core_side - 2 * $width}]
 if {$channel < 100.0} {

@@ -200,8 +200,9 @@ proc place_sram {block engine memory x y orientation} {
 set west $core_x
 set east [expr {$core_x1 - $sram_width}]
 
-# SRAMs that sit back to back keep a seam between them, because their edge wells and
-# Metal2 shapes would otherwise break the kit's NW.b1 and M2.b spacing
+# SRAMs that sit back to back keep a seam between them: their array wells reach the
+# facing outlines, so the seam is the wells' spacing, which NW.b1 sets (the plan's
+# Floorplan section); their edge Metal2 shapes would otherwise also break M2.b
 set seam [expr {$::env(SEAM_GAP_UM) / 2.0}]
 
 set y0 $core_y

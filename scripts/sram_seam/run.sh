@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: scripts/sram_seam/run.sh [SEAM_UM]
-# Two SRAMs back to back at the flow's seam, full layouts, through the kit's DRC deck.
+# Two SRAMs back to back at the flow's seam, full layouts, through the kit's DRC deck,
+# after the seam is held to the one that the wells' reach and NW.b1 give (wells.py).
 # Sign-off reads the macros as black boxes, which leaves their array wells floating
 # there; this check sees the wells with their taps.
 set -uo pipefail
@@ -22,6 +23,15 @@ done
 rm -rf "$out"
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
+
+# where the wells end against the outline, and the seam that NW.b1 asks of them
+klayout -b -r scripts/sram_seam/wells.py -rd macro_gds="$macro" > "$out/wells.txt" 2>&1 \
+  || fail "the wells were not measured, see $out/wells.txt"
+cat "$out/wells.txt"
+least=$(awk '/^seam for NW.b1/ {print $(NF-1)}' "$out/wells.txt")
+[ -n "$least" ] || fail "no seam in $out/wells.txt"
+awk -v seam="$seam" -v least="$least" 'BEGIN {exit !(seam + 1e-6 >= least)}' \
+  || fail "the seam of $seam um is under the $least um that the wells need"
 
 klayout -b -r scripts/sram_seam/pair.py -rd macro_gds="$macro" -rd seam="$seam" \
   -rd output="$out/pair.gds" > "$out/pair.log" 2>&1 || fail "no pair layout, see $out/pair.log"
