@@ -136,7 +136,8 @@ routed netlists from three random start states and from all ones (gatesim).
      - One middle channel only, with E1's state SRAM back to back over E0's west code SRAM.
      - floorplan picture and the floorplan check in CI
      - route 4, route 6 and route 8 have the one middle channel (426.9 um) and E1's state SRAM 1 um above E0's
-       west code SRAM. The floorplan check passes in CI (placement 9)
+       west code SRAM; from 66d925b the seam is 2 um (seam run A, runs/route10.rst), with the same channel. The
+       floorplan check passes in CI (placement 9; on 66d925b, 27 min 41 s)
    * - DR-12
      - A checkpoint is taken at sample 0 of a 1 ms integration. The host raises the carrier
        rate by 500 Hz at sample 16,368 and an upset is caught at sample 24,552. Multiplying

@@ -259,3 +259,39 @@ corner in ``func`` unless the row says otherwise.
      - 
      - 0 router markers; routing, LVS pass; DRC: NW.b1 780 (``tool:`` row) only; SIGNOFF OPEN, 28 passed
      - clock pins pass; no pin over a slew, capacitance or fanout limit
+   * - seam run A (route10.rst)
+     - 66d925b's flow (2 um seam) from route 8's synthesized netlist, at 12 threads, outside the build folder
+     - global route, repaired
+     - -0.068 (placement, func: -0.342)
+     - -0.4
+     - +0.047
+     - 0 congested regions
+     - not run
+     - cells after placement: repair buffers 8,112, gain buffers 7,054
+   * - seam run B (route10.rst)
+     - run A's placement; tree and route stages with the hold repair's 0.3 ns setup margin and a buffer every 100 um to far leaf buffers, at 4 threads; not committed
+     - global route, repaired
+     - -0.083 (tree stage: -0.105)
+     - -0.4
+     - +0.039
+     - 0 congested regions
+     - not run
+     - 49 buffers on the way to 40 leaf buffers
+   * - seam run C (route10.rst)
+     - run A's placement; the hold repair's 0.3 ns setup margin only, at 3 threads; not committed
+     - global route, repaired
+     - -0.582 (tree stage: -0.105)
+     - -1.8
+     - +0.049
+     - 0 congested regions
+     - not run
+     - 
+   * - route 10 (route10.rst), release run
+     - 58a6f92, ``make signoff THREADS=12`` from a clean checkout, nothing else on the machine
+     - three ECO rounds (881, 71 and 143 changed nets routed), GDS and views in 3 h 11 min; sign-off running when recorded
+     - -0.049 (flow's extraction, slow; one endpoint)
+     - -0.049
+     - +0.050 (flow's extraction)
+     - 0 congested regions at global route
+     - 0 router markers; sign-off running
+     - 

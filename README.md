@@ -27,6 +27,17 @@ stays: a core of 1,995.84 um square and a die of 2,704 um square (doc/plan.rst, 
 
 ## Targets and results
 
+Release 1.1 moves the two SRAM seams from 1 um to 2 um (66d925b). The kit's SRAM layout
+runs its array wells to the outline at the edges that face each other, so the seam is the
+wells' spacing, and NW.b1 asks 1.8 um between wells that sign-off's black-box view of the
+SRAM leaves untied (doc/plan.rst, Floorplan; runs/route10.rst). Route 9's 780 NW.b1 markers
+were those facing wells, 1.0 um apart. signoff/pending, left with no row, is removed in 58a6f92. Route 10 (runs/route10.rst) is
+one `make signoff THREADS=12` from a clean checkout of 58a6f92, started at 14:25:29 with no
+other job on the machine. Its flow ended at 17:36 with setup at -0.049 ns on the flow's own
+extraction, at one endpoint (engine 1's `u_loop.snapshot_sum[39]` to `u_dump.entry_cancel[2]`,
+0.82 ns of whose path are two hold delay cells on the register's trunk), and its sign-off
+was running when this was written. The rows below are route 9's, on the 1 um seam.
+
 Figures are from the run named in each row. Route 9 is the database of the last sign-off
 run: `make signoff THREADS=11 -o build/santolina_corr/routed.odb` in a clean clone of 2a6d681
 on a copy of route 8's build folder up to its routed database (runs/eco9.rst). Route 8 was
@@ -73,22 +84,28 @@ sign-off's own extraction (runs/parasitics.rst; route 9: +0.060 ns in the flow, 
 in sign-off). Route 9's database passes every sign-off check but the `drc` check's NW.b1
 `tool:` row, the only row left in signoff/pending, and the own checks pass on it.
 
-Open, each with its reason in signoff/pending or below:
+Open, each with its reason below:
 
-- DRC: the NW.b1 `tool:` row, tried again with sign-off 1.6d on route 9 (780 markers), as in
-  route 3, route 4, route 6, ECO 7b, ECO 7e, ECO 7e2, route 8 and ECO 8c; `make sram-seam`
-  stands in and passes.
-- Setup margin: +0.060118 ns at worst in route 9, on engine 1's loop (`s3_result[36]`, whose
+- DRC: route 9's 780 NW.b1 markers, the `tool:` row of route 3 to route 9, were the facing
+  array wells across the 1 um seam. The seam is 2 um from 66d925b and the row has left
+  signoff/pending. No sign-off had read a database with the 2 um seam when this was
+  written (route 10's was running).
+- Setup: route 10's flow ended at -0.049 ns (above). Setup margin: +0.060118 ns at worst in route 9, on engine 1's loop (`s3_result[36]`, whose
   flop drove a 0.224 pF wire after the first ECO round, to `stage4[50..52]`), which the ECO's
   sizing and its skew step repair; the FIFO count's path, the worst from route 8 to ECO 8c, is at +0.188906 ns.
   The ECO sizes cells only, and a round's sizing still judges touched long nets about 6% fast
   on their global routes (runs/eco9.rst).
-- Release 1.0: route 9 restarts the flow at the ECO on route 8's routed database, with no
-  input of the earlier stages changed; a single uninterrupted `make signoff` from a clean
-  checkout of the present commit has not been run (route 8 was one, of 55b42b6, tagged
-  `v1.0`; route 6 (6da62b9), the first release run, ended `SIGNOFF FAIL` with 24 passed,
-  runs/route6.rst). Under the release bars the open NW.b1 row fails `drc`; `--release` was run
-  on route 8 and not on ECO 8c or route 9.
+- Release 1.1: not signed off. Route 10's flow ended 0.049 ns short of setup in its own
+  extraction, so its sign-off is expected to fail `slack`; `--release` was not run and
+  `v1.1` is not tagged. The release commit, when one signs off, is to be named here.
+- The tree stage's trunk hold cells and far leaf buffers: both faults show on the 2 um
+  floorplan, and the fixes written for them in the tree and route stages (a setup margin for
+  the hold repair; a buffer every 100 um to a far leaf buffer) each ended worse at the
+  global route's repair than the flow without them (-0.083 and -0.582 ns against -0.068 ns),
+  so they were left out. The ECO repaired both in route 8 and route 9; in route 10 it left the
+  trunk hold cells of `snapshot_sum[39]` on the one failing path, and an ECO step that moves
+  loads ahead of such cells moved none of the critical ones in a probe, since the hold need
+  and the setup-critical path share the dump unit's logic (runs/route10.rst).
 
 ## Building and testing
 
@@ -104,14 +121,15 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make eco` | timing repair on the routed database in three rounds (eco.odb, eco2.odb on it, and eco3.odb on that at a setup margin of 0.2 ns), each on its input's extraction made in a session of its own, with the nets that its timing repairs change judged on their global routes, each routing only the nets it changed (`ECO_REROUTE=all` routes every net again); the third round's output is the final database |
 | `make signoff` | the release: every result from committed files, `signoff run` and the project's own checks |
 | `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (1 h 48 min at eleven threads on route 9, drc the longest) |
-| `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR and power analyses, and the kit's DRC on two full SRAM layouts at the floorplan's seam |
+| `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR and power analyses, and the SRAM seam (the wells' reach and the kit's DRC on two full SRAM layouts at the floorplan's seam) |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
 
 The project's own checks cover what the sign-off command does not measure. Each has been
 seen to fail on a bad input (a raised segment current, a stuck SRAM cell, a broken chain,
-an unknown control output and a 0.6 um seam). `make sram-seam` stands in for the sign-off's
-DRC at the SRAM seams, where sign-off reads the kit's SRAM as a black box whose array wells
-are left floating (the `tool:` row in signoff/pending).
+an unknown control output, and a 0.6 um and a 1 um seam). `make sram-seam` measures where
+the SRAM's wells end against its outline, holds the floorplan's seam to the 2 um that NW.b1
+then asks (doc/plan.rst, Floorplan), and runs the kit's DRC on two full SRAM layouts, wells
+and taps included, at that seam.
 
 ## Layout of the repository
 
