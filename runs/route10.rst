@@ -247,6 +247,42 @@ dump unit's logic below the gain buffer, so no load split separates them. The st
 committed. Which capture registers carry that hold need (the dump unit's gated groups are
 clocked 0.3 and 0.7 ns later by the tree stage's useful skew) was not read.
 
+The third round again, with the trunk fixed in the ECO
+-------------------------------------------------------
+
+Route 10's ``hold19739`` is not in its second-round database: the third round's own hold
+repair put it right after ``snapshot_sum[39]``'s Q, ahead of ``hold17361`` (a buffer since
+the first round), on a path that the round had sized to +0.03 ns on its estimates, and the
+reroute then ended the path at -0.049 ns. The ECO now (flow/scripts/eco.tcl,
+flow/scripts/hold_delays.tcl):
+
+- takes out each pure chain of hold delay cells between a register's Q and the rest of its
+  net on a setup path under ``ECO_EASE_MARGIN_NS`` (0.3 ns), before the easing of delay
+  cells, and removes the cells once incremental global routing has ended;
+- repairs hold in two passes: first with ``-setup_margin`` at the same 0.3 ns, so that a
+  delay cell goes only where the paths through its driver keep that much setup slack
+  beside it, then without it, for what the first pass left.
+
+The third round was run again with this ECO on route 10's second-round database (``make
+eco3.odb`` with the database marked old, 8 threads, a scratch folder, beside the tail of
+route 10's sign-off; not streamed or signed off):
+
+.. code-block:: text
+
+   18:48 flow: eco3: routed setup 0.026 ns, TNS 0.0 ns, hold 0.050 ns
+   18:52 flow: eco3: 1 hold delay chains on register trunks taken out (1 cells)
+   18:52 flow: eco3: 3 hold delay cells on setup-critical paths shortened, 0 kept for hold
+   18:52 flow: eco3: 147 nets changed and routed again, every other net keeps its wires
+   19:07 flow: eco3: 0 router markers
+   19:09 flow: eco3: repaired setup 0.044 ns, TNS 0.0 ns, hold 0.050 ns
+
+The chain taken out was ``hold17740`` on engine 1's ``snapshot_sum[37]``; no delay cell came
+back on ``snapshot_sum[39]``'s trunk (its Q drives ``hold17361`` alone, as in the second
+round). The worst endpoint is engine 1's ``stage4[49]`` to ``entry_cancel[2]`` at +0.04 ns,
+on the flow's extraction, against -0.049 ns for the round as route 10 ran it. The two changes
+were run together, so how much each gave was not separated. This database was not signed off;
+a clean ``make signoff`` of the commit that carries the change is the next release run.
+
 Before and after
 ----------------
 
@@ -308,6 +344,7 @@ What was not run
 
 - ``signoff run --release`` on route 10's database: the make run's own sign-off and its
   own checks took the rest of the session's time.
-- A second clean ``make signoff`` with the failing path burned down at its cause.
+- A second clean ``make signoff`` with the failing path burned down at its cause: the ECO
+  change above was only run as a third round on route 10's second-round database.
 - Runs B and C at twelve threads (they ran at four and three beside run A and each other).
 - No ``v1.1`` tag: no database of this commit has signed off.

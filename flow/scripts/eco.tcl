@@ -154,6 +154,8 @@ repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_NS) -
 # ECO_EASE_MARGIN_NS of setup slack, and a shortened cell keeps ECO_EASE_HOLD_NS of hold
 # slack through it.
 source $::env(FLOW_DIR)/scripts/hold_delays.tcl
+lassign [remove_trunk_hold_chains $block $::env(ECO_EASE_MARGIN_NS)] trunk_chains trunk_cells
+status "$eco: $trunk_chains hold delay chains on register trunks taken out ([llength $trunk_cells] cells)"
 lassign [ease_hold_delays $::env(ECO_EASE_MARGIN_NS) $::env(ECO_EASE_HOLD_NS)] eased kept
 status "$eco: $eased hold delay cells on setup-critical paths shortened, $kept kept for hold"
 
@@ -244,6 +246,10 @@ foreach iterm $delayed {
 }
 status "$eco: [llength $delayed] shift-hold endpoints delayed through $delay_index cells"
 
+# The hold repair first keeps a setup margin beside each delay cell it places, so that the
+# trunk chains taken out above come back nearer the loads that need them; what it leaves
+# is repaired without the margin.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(ECO_EASE_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 
 # Only new, resized and moved cells are legalized: every other cell is locked around the
@@ -267,6 +273,7 @@ if {$placer_error} {
   detailed_placement
 }
 global_route -end_incremental
+destroy_cells $trunk_cells
 
 set touched [changed_nets $block $pins_before $places_before]
 
