@@ -96,16 +96,21 @@ Open, each with its reason below:
   The ECO sizes cells only, and a round's sizing still judges touched long nets about 6% fast
   on their global routes (runs/eco9.rst).
 - Release 1.1: not signed off. Route 10's flow ended 0.049 ns short of setup in its own
-  extraction, so its sign-off is expected to fail `slack`; `--release` was not run and
-  `v1.1` is not tagged. The release commit, when one signs off, is to be named here.
+  extraction; `--release` was not run and `v1.1` is not tagged. The next release run is a
+  clean `make signoff` of a commit that carries the ECO change above; the release commit,
+  when one signs off, is to be named here.
 - The tree stage's trunk hold cells and far leaf buffers: both faults show on the 2 um
   floorplan, and the fixes written for them in the tree and route stages (a setup margin for
   the hold repair; a buffer every 100 um to a far leaf buffer) each ended worse at the
   global route's repair than the flow without them (-0.083 and -0.582 ns against -0.068 ns),
   so they were left out. The ECO repaired both in route 8 and route 9; in route 10 it left the
-  trunk hold cells of `snapshot_sum[39]` on the one failing path, and an ECO step that moves
-  loads ahead of such cells moved none of the critical ones in a probe, since the hold need
-  and the setup-critical path share the dump unit's logic (runs/route10.rst).
+  trunk hold cell of `snapshot_sum[39]` on the one failing path, which the third round's own
+  hold repair had put there. An ECO step that moves loads ahead of such cells moved none of
+  the critical ones in a probe, since the hold need and the setup-critical path share the
+  dump unit's logic. The ECO now takes out hold delay chains on register trunks of paths
+  under 0.3 ns and repairs hold first with a 0.3 ns setup margin (396c26f); run again as the
+  third round on route 10's second-round database, it ended at +0.044 ns in the flow's
+  extraction against -0.049 ns (not signed off; runs/route10.rst).
 
 ## Building and testing
 
