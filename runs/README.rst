@@ -288,10 +288,19 @@ corner in ``func`` unless the row says otherwise.
      - 
    * - route 10 (route10.rst), release run
      - 58a6f92, ``make signoff THREADS=12`` from a clean checkout, nothing else on the machine
-     - three ECO rounds (881, 71 and 143 changed nets routed), GDS and views in 3 h 11 min; sign-off running when recorded
-     - -0.049 (flow's extraction, slow; one endpoint)
+     - three ECO rounds (881, 71 and 143 changed nets routed), GDS and views in 3 h 11 min; full sign-off (``--record``, lock compared) in 1 h 49 min
+     - -0.048864 (sign-off, slow; one endpoint)
      - -0.049
-     - +0.050 (flow's extraction)
+     - +0.05015 (sign-off)
      - 0 congested regions at global route
-     - 0 router markers; sign-off running
+     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF FAIL, 28 passed, failed: slack
+     - 1,824,098 um2 of cells (sign-off)
+   * - ECO 10 check (route10.rst)
+     - 396c26f's third ECO round on route 10's second round, at eight threads
+     - third ECO round with trunk hold chains taken out and hold repaired first at a 0.3 ns setup margin (147 changed nets routed); not streamed or signed off
+     - +0.044 (flow's extraction, slow; route 10's round: -0.049)
+     - 0
+     - +0.050 (flow's extraction)
+     - 
+     - 0 router markers
      - 

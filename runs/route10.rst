@@ -331,19 +331,57 @@ route 10 is this run. Flow figures are the flow's own extraction.
    * - flow in all
      - 1 h 46 min from the routed database
      - 3 h 11 min from a clean checkout
+   * - sign-off: verdict
+     - OPEN, 28 passed, open: drc
+     - FAIL, 28 passed, failed: slack
+   * - sign-off: setup, hold
+     - +0.060118 ns, +0.040545 ns
+     - -0.048864 ns (func and bist, slow), +0.05015 ns
+   * - sign-off: DRC markers
+     - 780 (NW.b1, seams)
+     - 0
+   * - sign-off: power on the peak workload, typical
+     - 176.02 mW
+     - 175.92 mW (internal 137.4, switching 38.4, SRAMs 17.4)
+   * - sign-off: static IR drop at worst
+     - 0.72% (8.63 mV)
+     - 0.73% (8.79 mV)
+   * - sign-off: cell area, placed cells
+     - 1,827,926 um2, 93,772
+     - 1,824,098 um2, 93,564
+   * - sign-off: time at 11 and 12 threads
+     - 1 h 48 min
+     - 1 h 49 min
 
 Sign-off
 --------
 
-``make signoff`` started ``signoff run signoff/santolina_corr.toml -j 12 --record`` at
-17:36. It was still running when this record was first written; its verdict follows when
-it ends.
+``make signoff`` ran ``signoff run signoff/santolina_corr.toml -j 12 --record`` from 17:36 to
+19:25 (1 h 49 min; ``drc`` 6,459 s, its one-core extra rules the longest). The lock was
+compared (``PASS lock``). It ends:
+
+.. code-block:: text
+
+   FAIL  slack        58 of 60 items passed, 402 s
+           fail setup/func/slow_1p08V_125C: -0.048864 ns (at least 0), g_engine[1].u_engine.u_loop.snapshot_sum[39]$_DFF_PN0_/Q to g_engine[1].u_engine.u_dump.entr...
+           fail setup/bist/slow_1p08V_125C: -0.048864 ns (at least 0), g_engine[1].u_engine.u_loop.snapshot_sum[39]$_DFF_PN0_/Q to g_engine[1].u_engine.u_dump.entr...
+   PASS  drc          3 of 3 items passed, 6459 s
+   PASS  lvs          24 of 24 items passed, 2782 s
+   figures: bench_dropped_samples=0 synth_cells=68330 die_area_um2=7.3116e+06 core_area_um2=3.9834e+06 cell_area_um2=1.8241e+06 wire_length_um=8.1769e+06 power_mw=175.92 period_ns=7.272 setup_slack_ns=-0.048864 hold_slack_ns=0.05015 timed_endpoints=1.5864e+05 exceptions=15 excepted_endpoints=31462 max_delays_ns=21.812
+   SIGNOFF FAIL santolina_corr (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+``drc`` passes: the kit's deck as sign-off runs it finds no NW.b1 marker in the seams. Its
+wells report still lists 1,548 NW.b1 items, all inside the six SRAMs at the seams between
+neighbouring strips 1.66 um apart, as in route 9, and sign-off's count leaves them out
+(``drc_violations`` 0). Every other check passes but ``slack``, on the one path above; the
+flow's extraction read it at -0.049 ns. runs/signoff.csv is this run's ``--record``.
 
 What was not run
 ----------------
 
 - ``signoff run --release`` on route 10's database: the make run's own sign-off and its
-  own checks took the rest of the session's time.
+  own checks took the rest of the session's time, and with ``slack`` failing it could not
+  pass.
 - A second clean ``make signoff`` with the failing path burned down at its cause: the ECO
   change above was only run as a third round on route 10's second-round database.
 - Runs B and C at twelve threads (they ran at four and three beside run A and each other).

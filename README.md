@@ -35,8 +35,11 @@ were those facing wells, 1.0 um apart. signoff/pending, left with no row, is rem
 one `make signoff THREADS=12` from a clean checkout of 58a6f92, started at 14:25:29 with no
 other job on the machine. Its flow ended at 17:36 with setup at -0.049 ns on the flow's own
 extraction, at one endpoint (engine 1's `u_loop.snapshot_sum[39]` to `u_dump.entry_cancel[2]`,
-0.82 ns of whose path are two hold delay cells on the register's trunk), and its sign-off
-was running when this was written. The rows below are route 9's, on the 1 um seam.
+0.82 ns of whose path are two hold delay cells on the register's trunk). Its sign-off (lock
+compared) ends `SIGNOFF FAIL santolina_corr (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record`:
+`drc` passes with no marker, and `slack` fails on that path alone at -0.048864 ns (hold
++0.05015 ns, 175.92 mW, IR drop 0.73% at worst). The rows below are route 9's, on the 1 um
+seam, the last database whose only open item was a `tool:` row.
 
 Figures are from the run named in each row. Route 9 is the database of the last sign-off
 run: `make signoff THREADS=11 -o build/santolina_corr/routed.odb` in a clean clone of 2a6d681
@@ -88,15 +91,15 @@ Open, each with its reason below:
 
 - DRC: route 9's 780 NW.b1 markers, the `tool:` row of route 3 to route 9, were the facing
   array wells across the 1 um seam. The seam is 2 um from 66d925b and the row has left
-  signoff/pending. No sign-off had read a database with the 2 um seam when this was
-  written (route 10's was running).
+  signoff/pending. Route 10's sign-off, the first on the 2 um seam, passes `drc` with no
+  marker, so this item is closed.
 - Setup: route 10's flow ended at -0.049 ns (above). Setup margin: +0.060118 ns at worst in route 9, on engine 1's loop (`s3_result[36]`, whose
   flop drove a 0.224 pF wire after the first ECO round, to `stage4[50..52]`), which the ECO's
   sizing and its skew step repair; the FIFO count's path, the worst from route 8 to ECO 8c, is at +0.188906 ns.
   The ECO sizes cells only, and a round's sizing still judges touched long nets about 6% fast
   on their global routes (runs/eco9.rst).
-- Release 1.1: not signed off. Route 10's flow ended 0.049 ns short of setup in its own
-  extraction; `--release` was not run and `v1.1` is not tagged. The next release run is a
+- Release 1.1: not signed off. Route 10 (58a6f92) fails `slack` by 0.048864 ns and passes
+  every other check; `--release` was not run on it and `v1.1` is not tagged. The next release run is a
   clean `make signoff` of a commit that carries the ECO change above; the release commit,
   when one signs off, is to be named here.
 - The tree stage's trunk hold cells and far leaf buffers: both faults show on the 2 um
