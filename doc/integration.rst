@@ -213,9 +213,11 @@ grid's TopMetal1 and TopMetal2 stripes cross it, with no vias down.
 Known limits
 ------------
 
-Route 10 (runs/route10.rst), the release run of the 2 um seam (58a6f92), ended its flow at
--0.049 ns of setup on its own extraction, at one endpoint in engine 1's dump unit; until a
-database of the 2 um seam signs off, the figures below stay route 9's, on the 1 um seam.
+Route 10 (runs/route10.rst), the release run of the 2 um seam (58a6f92), ends sign-off
+``SIGNOFF FAIL`` on ``slack`` alone: -0.048864 ns at one endpoint in engine 1's dump unit
+(``snapshot_sum[39]`` to ``entry_cancel[2]``), with ``drc`` passing and no marker at the seams.
+Until a database of the 2 um seam signs off, the figures below stay route 9's, on the 1 um
+seam.
 
 Route 9 (runs/eco9.rst), the present flow's three ECO rounds, GDS and views on route 8's
 routed database, is not signed off: its sign-off ends ``SIGNOFF OPEN santolina_corr (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record``,
