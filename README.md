@@ -11,9 +11,10 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 
 ![routed design](runs/routed.png)
 
-The picture is route 9 (runs/eco9.rst), the database of the last sign-off run: three engine bands with
-their SRAMs, the middle channel and the empty keep-out at the north-east corner. Power
-straps and fill cells are left out.
+The picture is route 10 (runs/route10.rst, `make routed-image` on its final database), the
+database of the last sign-off run, which fails `slack` by 0.049 ns (below): three engine
+bands with their SRAMs, the 2 um seams, the middle channel and the empty keep-out at the
+north-east corner. Power straps and fill cells are left out.
 
 ## RTL
 
