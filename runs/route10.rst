@@ -352,6 +352,12 @@ route 10 is this run. Flow figures are the flow's own extraction.
    * - sign-off: time at 11 and 12 threads
      - 1 h 48 min
      - 1 h 49 min
+   * - own checks; current density at worst
+     - all pass; 50.6%
+     - all pass; 50.5%
+   * - the whole ``make signoff``
+     - not one run
+     - 5 h 23 min
 
 Sign-off
 --------
@@ -375,6 +381,13 @@ wells report still lists 1,548 NW.b1 items, all inside the six SRAMs at the seam
 neighbouring strips 1.66 um apart, as in route 9, and sign-off's count leaves them out
 (``drc_violations`` 0). Every other check passes but ``slack``, on the one path above; the
 flow's extraction read it at -0.049 ns. runs/signoff.csv is this run's ``--record``.
+
+The own checks then ran on the same database and all passed: ``SCAN PASS`` (six chains,
+2,558 x 5 and 2,557), ``GL-MBIST PASS`` (nine SRAMs, four starts), ``FOUR-STATE PASS``,
+``CURRENT DENSITY PASS: worst 50.5%`` (a 0.44 um Metal1 followpin; Metal5 21.7%, vias at
+most 16.9%, supply pads 24.7 to 38.2 mA) and ``SEAM PASS`` at 2 um. ``make signoff`` then
+stopped on its test of the two exit codes (sign-off 1, own checks 0), at ``real
+322m41.252s`` in all (5 h 23 min).
 
 What was not run
 ----------------

@@ -39,7 +39,8 @@ extraction, at one endpoint (engine 1's `u_loop.snapshot_sum[39]` to `u_dump.ent
 0.82 ns of whose path are two hold delay cells on the register's trunk). Its sign-off (lock
 compared) ends `SIGNOFF FAIL santolina_corr (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record`:
 `drc` passes with no marker, and `slack` fails on that path alone at -0.048864 ns (hold
-+0.05015 ns, 175.92 mW, IR drop 0.73% at worst). The rows below are route 9's, on the 1 um
++0.05015 ns, 175.92 mW, IR drop 0.73% at worst). The own checks pass on it (current
+density 50.5% at worst), and the whole `make signoff` took 5 h 23 min. The rows below are route 9's, on the 1 um
 seam, the last database whose only open item was a `tool:` row.
 
 Figures are from the run named in each row. Route 9 is the database of the last sign-off
