@@ -223,7 +223,7 @@ again and ended at -0.049 ns on its extraction, at one endpoint (TNS -0.049 ns):
    required (capture clock 3.247 ns, uncertainty, reconvergence, setup)  10.090
    slack                                                                 -0.049
 
-This is the second fault of the issue list above, on the register that run A's tree stage
+This is the second of the two faults above (the trunk hold cells), on the register that run A's tree stage
 showed: ``hold17361``, placed by the tree stage's hold repair right after the Q of
 ``snapshot_sum[39]`` ahead of the gain buffer that feeds all eight loads, and ``hold19739``, a
 second delay cell placed ahead of it by a later hold repair (the ECO's first round shortened ``hold17361`` to
@@ -393,7 +393,7 @@ What was not run
 ----------------
 
 - ``signoff run --release`` on route 10's database: the make run's own sign-off and its
-  own checks took the rest of the session's time, and with ``slack`` failing it could not
+  own checks took the rest of the available time, and with ``slack`` failing it could not
   pass.
 - A second clean ``make signoff`` with the failing path burned down at its cause: the ECO
   change above was only run as a third round on route 10's second-round database.
