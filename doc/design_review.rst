@@ -8,8 +8,8 @@ failing case, and the plan carries its fix. The fifth column names the bench run
 flow run that covers it, and the last gives the result. Bench runs are named by their
 plusargs (``test=errors`` is the run started with ``+test=errors``). A bench run that passes
 in route 6, route 8 (the release runs), ECO 8c (route 8's database after a third ECO
-round, runs/eco8.rst) and route 9 (the present flow's ECO rounds on route 8's routed
-database, runs/eco9.rst) passed each database's sign-off on the RTL (bench) and on the synthesized and
+round, runs/eco8.rst), route 9 (the present flow's ECO rounds on route 8's routed
+database, runs/eco9.rst) and route 11 (release 1.1 on the 2 um seam, runs/route11.rst) passed each database's sign-off on the RTL (bench) and on the synthesized and
 routed netlists from three random start states and from all ones (gatesim).
 
 .. list-table::
@@ -32,7 +32,7 @@ routed netlists from three random start states and from all ones (gatesim).
        through channel 3's S2, and each channel carries its own valid bit from S1 to S4.
      - ``test=workload``: dumps of all twelve channels equal the model's, with idle
        rotations present
-     - passes in route 6, route 8, ECO 8c and route 9, with no sample dropped on the peak workload
+     - passes in route 6, route 8, ECO 8c, route 9 and route 11, with no sample dropped on the peak workload
    * - DR-2
      - A restore reloaded the phases of the last dump. An upset 0.4 ms into a 1 ms
        integration left the code replica about 409 chips behind the signal, and rates
@@ -43,7 +43,7 @@ routed netlists from three random start states and from all ones (gatesim).
      - ``test=errors``: injection mid-integration; the dumps after the restored one equal
        the model's uninterrupted dumps; ``test=triple``: a slot word that SEC-DED corrects
        into a half-chip of 4 starts the restored channel four half-chips ahead
-     - ``test=errors`` and ``test=triple`` pass in route 6, route 8, ECO 8c and route 9
+     - ``test=errors`` and ``test=triple`` pass in route 6, route 8, ECO 8c, route 9 and route 11
    * - DR-3
      - With no checkpoint for the channel's current assignment (after reassignment,
        power-up or MBIST, whose all-zero words decode cleanly), a restore loaded another
@@ -53,7 +53,7 @@ routed netlists from three random start states and from all ones (gatesim).
        with no valid slot or a double-bit error stops the channel and asserts ``fault``.
      - ``test=restart``: injection before the first dump after a CONFIG write;
        ``test=mbist``: injection after MBIST; ``test=errors``: double-bit error in the slot
-     - all three pass in route 6, route 8, ECO 8c and route 9
+     - all three pass in route 6, route 8, ECO 8c, route 9 and route 11
    * - DR-4
      - An upset found in S4 in the rotation where the integration ended was still copied
        into the snapshot, dumped with fresh check bits, and became the last good
@@ -63,7 +63,7 @@ routed netlists from three random start states and from all ones (gatesim).
        reported as lost and the older slot stays valid.
      - ``test=rotation``: injection swept across the dump rotation; no bad dump is reported,
        the lost bit is set, and the restore uses the older slot
-     - passes in route 6, route 8, ECO 8c and route 9
+     - passes in route 6, route 8, ECO 8c, route 9 and route 11
    * - DR-5
      - MBIST raised ``A_BIST_EN`` while S1 held ``A_MEN`` high and a dump write could be
        in progress, against the macro's rule of no access in the cycle on each side of the
@@ -76,8 +76,8 @@ routed netlists from three random start states and from all ones (gatesim).
        by ``jtag_trst_n``; ``test=resets``: runs cut by ``rst_n`` across the start and 5 us
        in; assertion on the macro pins in ``state_sram`` and ``code_sram``, held through
        ``rst_n``
-     - both runs pass in route 6, route 8, ECO 8c and route 9, with the assertions on in the RTL runs. ``make gl-mbist``
-       passes on route 6's, route 8's, ECO 8c's and route 9's final netlists (nine SRAMs, four start states)
+     - both runs pass in route 6, route 8, ECO 8c, route 9 and route 11, with the assertions on in the RTL runs. ``make gl-mbist``
+       passes on route 6's, route 8's, ECO 8c's, route 9's and route 11's final netlists (nine SRAMs, four start states)
    * - DR-6
      - At 17 MHz SCLK the slave changed MISO after the launching edge plus two
        synchronizer stages and an edge detect, so MISO settled about 27.6 ns into a 29.1 ns
@@ -87,7 +87,7 @@ routed netlists from three random start states and from all ones (gatesim).
        of ``spi_cs_n``, so each bit has a whole SCLK period.
      - ``test=spi``: reads at the highest SCLK with the master sampling on its rising edge;
        timing run: the ``spi_miso`` maximum-delay path
-     - ``test=spi`` passes in route 6, in route 8, in ECO 8c, in route 9 and in ECO 7e's sign-off. The ``spi_miso`` path has
+     - ``test=spi`` passes in route 6, in route 8, in ECO 8c, in route 9, in route 11 and in ECO 7e's sign-off. The ``spi_miso`` path has
        9.17 ns of slack against its 14.54 ns bound at the slow corner in ECO 7e's sign-off
        (route 4: 9.11 ns)
    * - DR-7
@@ -117,7 +117,7 @@ routed netlists from three random start states and from all ones (gatesim).
        earlier early chips kept in the channel state.
      - ``test=workload``: codes whose chips differ across every word boundary, dumps
        against the model
-     - passes in route 6, route 8, ECO 8c and route 9
+     - passes in route 6, route 8, ECO 8c, route 9 and route 11
    * - DR-10
      - The flop count was about 7,400, but stage registers, snapshots and SRAM captures
        alone hold about 8,700.
@@ -127,7 +127,7 @@ routed netlists from three random start states and from all ones (gatesim).
        floorplan check
      - the count came out higher still, 14,954 flops at the first synthesis and 15,428 in
        route 6 and route 8, in chains of 2,557 and 2,558 (``make scan-shift`` passes on
-       both, on ECO 8c and on route 9). The plan carries
+       both, on ECO 8c, on route 9 and on route 11). The plan carries
        these figures
    * - DR-11
      - E0's west channel ran into E1's state SRAM, which covered it, so the channels were
@@ -136,7 +136,7 @@ routed netlists from three random start states and from all ones (gatesim).
      - One middle channel only, with E1's state SRAM back to back over E0's west code SRAM.
      - floorplan picture and the floorplan check in CI
      - route 4, route 6 and route 8 have the one middle channel (426.9 um) and E1's state SRAM 1 um above E0's
-       west code SRAM; from 66d925b the seam is 2 um (seam run A, runs/route10.rst), with the same channel. The
+       west code SRAM; from 66d925b the seam is 2 um (seam run A, runs/route10.rst; route 11, runs/route11.rst), with the same channel. The
        floorplan check passes in CI (placement 9; on 66d925b, 27 min 41 s)
    * - DR-12
      - A checkpoint is taken at sample 0 of a 1 ms integration. The host raises the carrier
@@ -149,7 +149,7 @@ routed netlists from three random start states and from all ones (gatesim).
        and the restore uses the stored rates.
      - ``test=errors``: rate change between checkpoint and upset; the dumps after the
        restored one equal the model's
-     - passes in route 6, route 8, ECO 8c and route 9
+     - passes in route 6, route 8, ECO 8c, route 9 and route 11
    * - DR-13
      - Channel 1 fails in S4 while channel 0 is in S1. The blocked write leaves a copy of
        channel 0 with good parity in channel 1's slot, which advances during the restore
@@ -159,7 +159,7 @@ routed netlists from three random start states and from all ones (gatesim).
        slot's valid bit to 0 and blocks its snapshots until the restored state merges.
      - ``test=errors``: an upset on channel 1 found just before channel 0's integration
        end; no dump of the blocked channel appears until after the merge
-     - passes in route 6, route 8, ECO 8c and route 9
+     - passes in route 6, route 8, ECO 8c, route 9 and route 11
    * - DR-14
      - With dumps aligned, channel 3's snapshot waits in the buffer when the host
        reconfigures the channel. The queued dump then marks its slot valid, and a later
@@ -169,7 +169,7 @@ routed netlists from three random start states and from all ones (gatesim).
        and abandons a running restore.
      - ``test=restart``: CONFIG write with a queued snapshot, then an upset before the first
        new dump; the channel stops
-     - passes in route 6, route 8, ECO 8c and route 9
+     - passes in route 6, route 8, ECO 8c, route 9 and route 11
    * - DR-15
      - With 1 ms integrations and codes streaming, the host starts reading dump ``n`` about
        2 ms after it was written, and dump ``n + 2`` overwrites the slot while the host
@@ -178,4 +178,4 @@ routed netlists from three random start states and from all ones (gatesim).
      - Each slot has a ready bit that the host clears after its last word, and a sticky
        overrun bit is set when a checkpoint starts on a slot that is still ready.
      - ``test=restart``: a slot left ready over two integrations; the overrun bit is set
-     - passes in route 6, route 8, ECO 8c and route 9
+     - passes in route 6, route 8, ECO 8c, route 9 and route 11

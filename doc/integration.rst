@@ -147,7 +147,7 @@ in operation, where gates at both ends of every chain hold ``scan_out`` low.
      - content
    * - scan
      - ``test_mode``, ``scan_en``, ``clk_core``, ``fe_data[5:0]`` in, ``scan_out[5:0]`` out
-     - six chains, five of 2,558 flops and one of 2,557 in route 6, route 8 and route 9; the 81 TAP flops are off
+     - six chains, five of 2,558 flops and one of 2,557 in route 6, route 8, route 9 and route 11; the 81 TAP flops are off
        the chains
    * - TAP
      - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``
@@ -159,7 +159,7 @@ in operation, where gates at both ends of every chain hold ``scan_out`` low.
        with done, running and one fail bit per SRAM (interface specification, JTAG)
 
 No test patterns are delivered with the design. The chains were checked by a shift
-simulation of route 6's, route 8's and route 9's final netlists (``make scan-shift``, 43,499 shift cycles through all
+simulation of route 6's, route 8's, route 9's and route 11's final netlists (``make scan-shift``, 43,499 shift cycles through all
 six chains), and the MBIST through the TAP by a simulation of the same netlists
 (``make gl-mbist``, done with no fail from four start states).
 
@@ -169,17 +169,18 @@ Supplies
 VDD and VSS feed the core through six pads each, two on the east and north sides and one
 on the west and south sides. IOVDD and IOVSS feed the pad ring through three pads each.
 
-Route 9, the database of the last sign-off run, draws 176.02 mW on the peak workload at
-the typical corner (1.2 V), about 147 mA a rail: internal 137.9 mW, switching 38.1 mW,
-leakage 0.03 mW, the SRAMs 17.4 mW (summed from sign-off's instance table). Its sign-off
-finds a static drop of 7.62 mV (0.64%) on VDD and 8.63 mV (0.72%) on VSS at that load,
-against 1.6%. ``make current-density`` on that analysis gives, at 1.25 times peak and
-against 70% of the technology LEF's DC limit: Metal1 50.6% on a 0.44 um VSS followpin at
-(1110.4, 2207.5) um, Metal2 7.8%, Metal3 4.9%, Metal4 16.4%, Metal5 21.7%, TopMetal1 12.2%,
-TopMetal2 10.0%, and the vias at most 16.8% (TopVia1), 10.8% (TopVia2) and 8.5% (Via1 to
-Via4), with the pad currents below. The check judges a link on a row cell's pin off the grid
+Route 11, the release run of release 1.1, draws 175.90 mW on the peak workload at
+the typical corner (1.2 V), about 147 mA a rail: internal 137.4 mW, switching 38.4 mW,
+leakage 0.03 mW, the SRAMs 17.4 mW (sign-off's power figures). Its sign-off
+finds a static drop of 8.11 mV (0.68%) on VDD and 8.78 mV (0.73%) on VSS at that load,
+against 1.6%. ``make current-density`` on that database gives, at 1.25 times peak and
+against 70% of the technology LEF's DC limit: Metal1 50.7% on a 0.44 um VDD followpin at
+(1934.11, 1054.62) um, Metal2 5.5%, Metal3 4.9%, Metal4 16.5%, Metal5 21.7%, TopMetal1 12.3%,
+TopMetal2 10.2%, and the vias at most 16.9% (TopVia1), 10.8% (TopVia2) and 14.7% (Via1; Via2
+to Via4 at most 7.8%), with the pad currents below. The check judges a link on a row cell's pin off the grid
 at that cell's own current (design plan, Power grid). The SRAMs' share of these figures is
-an estimate (design plan, Power grid). IOVDD and IOVSS currents were not analyzed. Route 8,
+an estimate (design plan, Power grid). IOVDD and IOVSS currents were not analyzed. Route 9
+drew 176.02 mW with 0.64% and 0.72%; route 8,
 the release run of 55b42b6, drew 176.09 mW (the clock network 56.8 mW in sign-off's power
 groups) with the same drop; route 6, the first release run, 175.95 mW with 0.62% and 0.74%.
 
@@ -191,16 +192,16 @@ groups) with the same drop; route 6, the first release run, 175.95 mW with 0.62%
      - VSS pads (mA)
    * - west
      - 27.8
-     - 33.9
+     - 34.1
    * - south
      - 30.1
-     - 38.3
+     - 38.2
    * - east (``_0``, ``_1``)
-     - 34.0, 30.6
+     - 34.2, 30.7
      - 32.2, 24.7
    * - north (``_0``, ``_1``)
-     - 35.3, 25.3
-     - 25.3, 28.8
+     - 35.2, 25.2
+     - 25.2, 28.6
 
 Keep-out
 --------
@@ -213,32 +214,19 @@ grid's TopMetal1 and TopMetal2 stripes cross it, with no vias down.
 Known limits
 ------------
 
-Route 10 (runs/route10.rst), the release run of the 2 um seam (58a6f92), ends sign-off
-``SIGNOFF FAIL`` on ``slack`` alone: -0.048864 ns at one endpoint in engine 1's dump unit
-(``snapshot_sum[39]`` to ``entry_cancel[2]``), with ``drc`` passing and no marker at the seams.
-Until a database of the 2 um seam signs off, the figures below stay route 9's, on the 1 um
-seam.
+Route 11 (runs/route11.rst), the release run of release 1.1 (edaff3b, a clean ``make
+signoff THREADS=12``), signs off: ``SIGNOFF PASS santolina_corr: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record``, and the own checks pass on its database. Setup
+passes at the slow corner by +0.075991 ns at worst, in engine 1's dump unit
+(``u_loop.snapshot_sum[80]`` to ``u_dump.entry_cancel[2]``), so the chip meets 137.5 MHz at
+the slow corner with 76 ps to spare. Hold passes in every mode at every corner (+0.050763 ns
+at worst, in shift at the fast corner), and ``drc`` passes with no marker at the 2 um SRAM
+seams. The sign-off's ``--release`` run on the same database had not ended when this was
+written (runs/route11.rst).
 
-Route 9 (runs/eco9.rst), the present flow's three ECO rounds, GDS and views on route 8's
-routed database, is not signed off: its sign-off ends ``SIGNOFF OPEN santolina_corr (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record``,
-with the one item below listed with its cause in ``signoff/pending``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - route 9
-     - effect at the pins
-   * - DRC
-     - 780 NW.b1 markers at the SRAM seams, which rest on sign-off's black-box SRAM and are
-       clean in the kit's deck on the full layouts (``make sram-seam``)
-     - none, if the kit's deck on the full SRAM layouts is taken as the reference
-
-Setup passes at the slow corner by +0.060118 ns at worst, in engine 1's loop
-(``u_loop.s3_result[36]`` to ``u_loop.stage4[50]``), so the chip meets 137.5 MHz at the slow
-corner with 60 ps to spare. Hold passes in every mode at every corner (+0.040545 ns at worst,
-in shift at the fast corner), and the electrical limits, the clock pins, routing, LVS, power,
-IR drop and the checks of function pass in route 9's sign-off. Route 8, the release run of
-55b42b6, missed setup by 1 ps on the FIFO's sample counter and one SRAM write-enable's slew
-by 5 ps (runs/route8.rst); ECO 8c, a third round on route 8's, passed both by 10 ps
-(runs/eco8.rst).
+Route 10 (runs/route10.rst), the first run of the 2 um seam (58a6f92), failed ``slack`` by
+0.048864 ns at one endpoint in the same logic, through a hold delay cell on a register's
+trunk, which the ECO now takes out. Route 9 (runs/eco9.rst), on the 1 um seam, passed every
+check but ``drc``, whose 780 NW.b1 markers at the seams the 2 um seam removes. Route 8, the
+release run of 55b42b6, missed setup by 1 ps on the FIFO's sample counter and one SRAM
+write-enable's slew by 5 ps (runs/route8.rst).

@@ -664,7 +664,7 @@ The kit's deck on two full SRAM layouts back to back, wells and taps included (`
 sram-seam``), still checks the seam as drawn.
 
 Every SRAM keeps a 20 um halo free of rows. The macros stand as follows at the 2 um seam (the
-floorplan of route 10; route 4 to route 9 had each facing SRAM 0.5 um nearer its seam), in die
+floorplan of route 10 and route 11; route 4 to route 9 had each facing SRAM 0.5 um nearer its seam), in die
 coordinates, with the core from (354.24, 355.32) to (2350.08, 2351.16) um.
 
 .. list-table::

@@ -304,3 +304,12 @@ corner in ``func`` unless the row says otherwise.
      - 
      - 0 router markers
      - 
+   * - route 11 (route11.rst), release run of release 1.1
+     - edaff3b, ``make signoff THREADS=12`` from a clean checkout, no other heavy job on the machine
+     - three ECO rounds (884, 192 and 151 changed nets routed), GDS and views in 3 h 01.5 min; full sign-off (``--record``, lock compared) in 1 h 56 min; own checks; then ``--release``
+     - +0.075991 (sign-off, slow); every endpoint passes
+     - 0
+     - +0.050763 (shift, fast); every mode passes
+     - 0 congested regions at global route
+     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed; ``--release``: started, verdict not yet recorded
+     - 1,824,125 um2 of cells (sign-off); clock pins pass; no pin over a slew, capacitance or fanout limit
