@@ -221,8 +221,8 @@ passes at the slow corner by +0.075991 ns at worst, in engine 1's dump unit
 (``u_loop.snapshot_sum[80]`` to ``u_dump.entry_cancel[2]``), so the chip meets 137.5 MHz at
 the slow corner with 76 ps to spare. Hold passes in every mode at every corner (+0.050763 ns
 at worst, in shift at the fast corner), and ``drc`` passes with no marker at the 2 um SRAM
-seams. The sign-off's ``--release`` run on the same database had not ended when this was
-written (runs/route11.rst).
+seams. The sign-off's ``--release`` run on the same database ends ``SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+(runs/route11.rst).
 
 Route 10 (runs/route10.rst), the first run of the 2 um seam (58a6f92), failed ``slack`` by
 0.048864 ns at one endpoint in the same logic, through a hold delay cell on a register's

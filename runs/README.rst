@@ -311,5 +311,5 @@ corner in ``func`` unless the row says otherwise.
      - 0
      - +0.050763 (shift, fast); every mode passes
      - 0 congested regions at global route
-     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed; ``--release``: started, verdict not yet recorded
+     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed; ``--release``: SIGNOFF PASS santolina_corr: 30 passed
      - 1,824,125 um2 of cells (sign-off); clock pins pass; no pin over a slew, capacitance or fanout limit

@@ -126,8 +126,29 @@ The release bars
 ----------------
 
 ``signoff run signoff/santolina_corr.toml --release`` was started on the same database at
-01:44:35. It had not ended when this record was written, and its verdict is not recorded
-here yet.
+01:44:35, from the same checkout, whose runs/signoff.csv the make run's ``--record`` had
+written, and ran for 61 min with nothing else heavy beside it (the picture and a one-thread
+timing read ran beside it). It ends:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 390 s
+   PASS  drc          3 of 3 items passed, 2190 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed, 3666 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_dropped_samples=0 synth_cells=68330 die_area_um2=7.3116e+06 core_area_um2=3.9834e+06 cell_area_um2=1.8241e+06 wire_length_um=8.1774e+06 power_mw=175.9 period_ns=7.272 setup_slack_ns=0.075991 hold_slack_ns=0.050763 timed_endpoints=1.5864e+05 exceptions=15 excepted_endpoints=31462 max_delays_ns=21.812
+   SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passes, and ``record`` passes 16 of 16: the run's figures lie within the bars of
+runs/signoff.csv, which the make run's ``--record`` wrote on the same database. Its figures
+equal the make run's (setup +0.075991 ns, hold +0.050763 ns, 175.9 mW). ``drc`` took
+2,190 s here against 6,969 s in the make run, because sign-off left the kit's extra rules
+out of this release run (its note above, for a design of over 10,000 cells); the make run's
+sign-off ran them (its ``drc`` folder holds the extra rules' reports) and counted no marker.
+``lvs`` took 3,666 s. The whole run took ``real 61m22.514s``.
 
 Before and after
 ----------------

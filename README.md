@@ -12,7 +12,7 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 ![routed design](runs/routed.png)
 
 The picture is route 11 (runs/route11.rst, `make routed-image` on its final database), the
-database of release 1.1, whose `make signoff` signs off: three engine bands with their SRAMs, the 2 um
+database of release 1.1, which signs off: three engine bands with their SRAMs, the 2 um
 seams, the middle channel and the empty keep-out at the north-east corner. Power straps and
 fill cells are left out.
 
@@ -28,7 +28,7 @@ stays: a core of 1,995.84 um square and a die of 2,704 um square (doc/plan.rst, 
 
 ## Targets and results
 
-Release 1.1 is built from commit edaff3b; `v1.1` is tagged on it when `--release` passes. It moves the two SRAM seams from 1 um to 2 um
+Release 1.1 is commit edaff3b, tagged `v1.1`; the commits after it add this run's records and change no file that the build reads. It moves the two SRAM seams from 1 um to 2 um
 (66d925b): the kit's SRAM layout runs its array wells to the outline at the edges that face
 each other, so the seam is the wells' spacing, and NW.b1 asks 1.8 um between wells that
 sign-off's black-box view of the SRAM leaves untied (doc/plan.rst, Floorplan;
@@ -45,8 +45,13 @@ job on the machine. The flow took 3 h 01.5 min, its sign-off (lock compared, `--
 
 and every own check passes. `signoff run signoff/santolina_corr.toml --release` was then
 started on the same database from the same checkout, whose runs/signoff.csv the make run's
-`--record` had written; it had not ended when this was written, and its verdict is not yet
-recorded.
+`--record` had written, and ended after 61 min with
+
+    SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its `record` check compares the figures with that record (16 of 16 pass). Under `--release`
+sign-off's `drc` leaves the kit's extra rules out for a design of over 10,000 cells (its
+note); the make run's sign-off ran them on the same GDS and counted no marker.
 
 Figures are from the run named in each row; route 9 (1 um seam) and route 10 (58a6f92, the
 first run on the 2 um seam, which failed `slack` by 0.048864 ns) are given where they differ.
@@ -70,7 +75,7 @@ first run on the 2 um seam, which failed `slack` by 0.048864 ns) are given where
 | SRAM seam, the kit's DRC on the full SRAM layouts | no marker | passes at the 2 um seam (16 `metal1_pin_Offgrid` markers of the SRAM's own pins, as the check allows); the wells need 2.000 um | route 11 (edaff3b), `make sram-seam` |
 | line and branch coverage | 90% each | 99.1%, 98.0% | route 11 (edaff3b), sign-off |
 | mutants caught | 26 of 30 | 28 of 30, 26 of 30 by the design's own bench alone (control 17 of 20) | route 11 (edaff3b), sign-off |
-| release 1.1 | one `make signoff` from a clean checkout, then `--release` | `make signoff`: `SIGNOFF PASS santolina_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, own checks pass; `--release`: started on the same database at 01:44:35, verdict not yet recorded | route 11 (edaff3b), `make signoff THREADS=12`, and `signoff run --release` on its database |
+| release 1.1 | one `make signoff` from a clean checkout, then `--release` | `make signoff`: `SIGNOFF PASS santolina_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, own checks pass; `--release`: `SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults` | route 11 (edaff3b), `make signoff THREADS=12`, and `signoff run --release` on its database |
 
 ## Status
 
@@ -81,7 +86,7 @@ gatesim check, on the synthesized and the routed netlists. The flow runs from RT
 routed, sealed and filled GDS with its timing ECO in one `make signoff` (route 11, from a
 clean checkout at twelve threads: flow 3 h 01.5 min, sign-off 1 h 56 min), and its
 post-route timing is sign-off's own extraction (runs/parasitics.rst; route 11: +0.076 ns in
-the flow, +0.075991 ns in sign-off). Release 1.1's `make signoff` signs off (above); its `--release` run had not ended when this was written. The DRC item of route 3
+the flow, +0.075991 ns in sign-off). Release 1.1 signs off: `make signoff` and `--release` on its database both end SIGNOFF PASS (above). The DRC item of route 3
 to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10 and route 11 pass
 `drc` with no marker, and signoff/pending is gone since 58a6f92.
 
