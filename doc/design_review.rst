@@ -137,7 +137,7 @@ routed netlists from three random start states and from all ones (gatesim).
      - floorplan picture and the floorplan check in CI
      - route 4, route 6 and route 8 have the one middle channel (426.9 um) and E1's state SRAM 1 um above E0's
        west code SRAM; from 66d925b the seam is 2 um (seam run A, runs/route10.rst; route 11, runs/route11.rst), with the same channel. The
-       floorplan check passes in CI (placement 9; on 66d925b, 27 min 41 s)
+       floorplan check passes in CI (placement 9; on 66d925b, 27 min 41 s; on 81c1e7c, 37 min)
    * - DR-12
      - A checkpoint is taken at sample 0 of a 1 ms integration. The host raises the carrier
        rate by 500 Hz at sample 16,368 and an upset is caught at sample 24,552. Multiplying

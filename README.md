@@ -88,7 +88,8 @@ clean checkout at twelve threads: flow 3 h 01.5 min, sign-off 1 h 56 min), and i
 post-route timing is sign-off's own extraction (runs/parasitics.rst; route 11: +0.076 ns in
 the flow, +0.075991 ns in sign-off). Release 1.1 signs off: `make signoff` and `--release` on its database both end SIGNOFF PASS (above). The DRC item of route 3
 to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10 and route 11 pass
-`drc` with no marker, and signoff/pending is gone since 58a6f92.
+`drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of 81c1e7c with an empty HOME
+(`real 36m59.097s`).
 
 Open, each with its reason:
 
