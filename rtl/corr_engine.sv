@@ -17,6 +17,7 @@ module corr_engine (
   output logic [3:0]  channel_fault,
   input  logic        mbist_enable,
   output logic        mbist_running,
+  output logic        mbist_release,
   output logic        mbist_done,
   output logic [2:0]  mbist_fail
 );
@@ -278,6 +279,8 @@ module corr_engine (
     .bist_write_data    (bist_write_data),
     .bist_bit_mask      (bist_bit_mask)
   );
+
+  assign mbist_release = mbist_clear_valid;
 
   mbist_seq u_mbist (
     .clk                (clk),

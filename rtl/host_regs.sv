@@ -21,8 +21,10 @@ module host_regs #(
   input  logic                              overflow,
   output logic                              fifo_status_clear,
   input  logic                              mbist_request,
+  input  logic                              mbist_reload,
   output logic                              mbist_enable,
   input  logic [NUM_ENGINES-1:0]            mbist_running,
+  input  logic [NUM_ENGINES-1:0]            mbist_release,
   input  logic [NUM_ENGINES-1:0]            mbist_done,
   input  logic [NUM_ENGINES-1:0][2:0]       mbist_fail,
   output logic [3*NUM_ENGINES+1:0]          mbist_status,
@@ -59,6 +61,9 @@ module host_regs #(
   logic [63:0]            global_value;
 
   logic                   mbist_request_synced;
+  logic                   mbist_reload_synced;
+  logic                   mbist_reload_seen;
+  logic                   mbist_restart;
   logic                   mbist_armed;
   logic [StatusBits-1:0]  mbist_status_now;
 
@@ -173,17 +178,40 @@ module host_regs #(
     .q     (mbist_request_synced)
   );
 
+  synchronizer #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_mbist_reload_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (mbist_reload),
+    .q     (mbist_reload_synced)
+  );
+
+  // a reload holds the enable low until every sequencer is idle, so that it restarts the run
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_armed <= 1'b0;
-    end else if (!mbist_request_synced) begin
-      mbist_armed <= 1'b1;
+      mbist_reload_seen <= 1'b0;
+      mbist_restart <= 1'b0;
+    end else begin
+      if (!mbist_request_synced) begin
+        mbist_armed <= 1'b1;
+      end
+      mbist_reload_seen <= mbist_reload_synced;
+      if (mbist_reload_synced != mbist_reload_seen) begin
+        mbist_restart <= 1'b1;
+      end else if (!(|mbist_running)) begin
+        mbist_restart <= 1'b0;
+      end
     end
   end
 
-  assign mbist_enable = mbist_request_synced && mbist_armed;
+  assign mbist_enable = mbist_request_synced && mbist_armed && !mbist_restart
+                     && mbist_reload_synced == mbist_reload_seen;
 
   // status, registered once for the register map and the tap
+  // rst_n sets codes lost, because the SRAMs keep whatever a run or the power-up left in them
   always_comb begin
     mbist_status_now[0] = &mbist_done;
     mbist_status_now[1] = |mbist_running;
@@ -193,12 +221,12 @@ module host_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_status <= '0;
-      codes_lost <= 1'b0;
+      codes_lost <= 1'b1;
       irq <= 1'b0;
       fault <= 1'b0;
     end else begin
       mbist_status <= mbist_status_now;
-      if (mbist_status[1] && !mbist_status_now[1]) begin
+      if (|mbist_release) begin
         codes_lost <= 1'b1;
       end else if (access_request && access_write && !waiting
                    && access_address == MbistStatusAddress && access_write_data[2]) begin

@@ -3,11 +3,13 @@ module jtag_tap #(
 ) (
   input  logic                     tck,
   input  logic                     trst_n,
+  input  logic                     clk,
   input  logic                     tms,
   input  logic                     tdi,
   output logic                     tdo,
   output logic                     tdo_enable,
   output logic                     mbist_request,
+  output logic                     mbist_reload,
   input  logic [3*NUM_ENGINES+1:0] mbist_status
 );
 
@@ -42,7 +44,16 @@ module jtag_tap #(
   logic [31:0]           data_shift;
   logic [31:0]           data_shifted;
   int                    data_length;
-  logic [StatusBits-1:0] status_synced;
+  logic [StatusBits-1:0] status_sample;
+  logic [StatusBits-1:0] status_previous;
+  logic [StatusBits-1:0] status_sent;
+  logic                  status_toggle;
+  logic                  status_taken;
+  logic                  status_taken_synced;
+  logic                  status_sender_ready;
+  logic                  status_toggle_synced;
+  logic                  status_new;
+  logic [StatusBits-1:0] status_held;
 
   // state machine
   // trst_n resets the controller directly, without a synchronizer, so that the first TCK edge
@@ -80,42 +91,89 @@ module jtag_tap #(
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= InstructionIdcode;
-      instruction <= InstructionIdcode;
-    end else begin
-      if (state == CaptureIr) begin
-        instruction_shift <= 4'b0001;
-      end else if (state == ShiftIr) begin
-        instruction_shift <= {tdi, instruction_shift[3:1]};
-      end
-      if (state == TestLogicReset) begin
-        instruction <= InstructionIdcode;
-      end else if (state == UpdateIr) begin
-        instruction <= instruction_shift;
-      end
+    end else if (state == CaptureIr) begin
+      instruction_shift <= 4'b0001;
+    end else if (state == ShiftIr) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
     end
   end
 
-  // the level drops for the Update-IR cycle, so that loading MBIST again restarts the run.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // IEEE 1149.1 latches the instruction on the falling edge in Update-IR, and TCK may stop
+  // low right after it. A second load of MBIST toggles the reload flag instead of pulsing the
+  // level, so that each update changes at most one of the two flags that cross into clk_core.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      instruction <= InstructionIdcode;
       mbist_request <= 1'b0;
-    end else if (state == TestLogicReset || next_state == UpdateIr) begin
+      mbist_reload <= 1'b0;
+    end else if (state == TestLogicReset) begin
+      instruction <= InstructionIdcode;
       mbist_request <= 1'b0;
     end else if (state == UpdateIr) begin
+      instruction <= instruction_shift;
       mbist_request <= instruction_shift == InstructionMbist;
+      if (mbist_request && instruction_shift == InstructionMbist) begin
+        mbist_reload <= !mbist_reload;
+      end
     end
   end
 
-  // status from the core
+  // status sender in clk_core
+  // The word is sent only after it has stood unchanged for a cycle and only once the last
+  // word has been taken, so the TAP never loads a word that is changing. rst_n clears the
+  // status asynchronously, which the sampling stage absorbs. trst_n resets both sides: at its
+  // release the toggle and the sent word have their reset values as next state.
+  always_ff @(posedge clk or negedge trst_n) begin
+    if (!trst_n) begin
+      status_sample <= '0;
+      status_previous <= '0;
+      status_sent <= '0;
+      status_toggle <= 1'b0;
+      status_sender_ready <= 1'b0;
+    end else begin
+      status_sample <= mbist_status;
+      status_previous <= status_sample;
+      status_sender_ready <= 1'b1;
+      if (status_sender_ready && status_toggle == status_taken_synced
+          && status_sample == status_previous && status_sample != status_sent) begin
+        status_sent <= status_sample;
+        status_toggle <= !status_toggle;
+      end
+    end
+  end
+
   synchronizer #(
-    .WIDTH       (StatusBits),
-    .RESET_VALUE ('0)
-  ) u_status_sync (
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_taken_sync (
+    .clk   (clk),
+    .rst_n (trst_n),
+    .d     (status_taken),
+    .q     (status_taken_synced)
+  );
+
+  // status receiver in tck
+  synchronizer #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_toggle_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     (mbist_status),
-    .q     (status_synced)
+    .d     (status_toggle),
+    .q     (status_toggle_synced)
   );
+
+  assign status_new = status_toggle_synced != status_taken;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_taken <= 1'b0;
+      status_held <= '0;
+    end else if (status_new) begin
+      status_taken <= status_toggle_synced;
+      status_held <= status_sent;
+    end
+  end
 
   // data registers share one shift register, and tdi enters at the selected length
   always_comb begin
@@ -141,7 +199,7 @@ module jtag_tap #(
     end else if (state == CaptureDr) begin
       case (instruction)
         InstructionIdcode: data_shift <= IdcodeValue;
-        InstructionMbist:  data_shift <= 32'(status_synced);
+        InstructionMbist:  data_shift <= 32'(status_new ? status_sent : status_held);
         default:           data_shift <= '0;
       endcase
     end else if (state == ShiftDr) begin

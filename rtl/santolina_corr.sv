@@ -77,6 +77,8 @@ module santolina_corr #(
 
   // mbist
   logic                              mbist_request;
+  logic                              mbist_reload;
+  logic [NUM_ENGINES-1:0]            mbist_release;
   logic                              mbist_enable;
   logic [NUM_ENGINES-1:0]            mbist_running;
   logic [NUM_ENGINES-1:0]            mbist_done;
@@ -192,8 +194,10 @@ module santolina_corr #(
     .overflow          (overflow),
     .fifo_status_clear (fifo_status_clear),
     .mbist_request     (mbist_request),
+    .mbist_reload      (mbist_reload),
     .mbist_enable      (mbist_enable),
     .mbist_running     (mbist_running),
+    .mbist_release     (mbist_release),
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail),
     .mbist_status      (mbist_status),
@@ -206,11 +210,13 @@ module santolina_corr #(
   ) u_tap (
     .tck           (tck),
     .trst_n        (tap_reset_n),
+    .clk           (core_clk),
     .tms           (tms),
     .tdi           (tdi),
     .tdo           (tdo),
     .tdo_enable    (tdo_enable),
     .mbist_request (mbist_request),
+    .mbist_reload  (mbist_reload),
     .mbist_status  (mbist_status)
   );
 
@@ -234,6 +240,7 @@ module santolina_corr #(
       .channel_fault  (channel_fault[e]),
       .mbist_enable   (mbist_enable),
       .mbist_running  (mbist_running[e]),
+      .mbist_release  (mbist_release[e]),
       .mbist_done     (mbist_done[e]),
       .mbist_fail     (mbist_fail[e])
     );

@@ -104,8 +104,18 @@ reason = "FIFO words, read only once the write pointer that covers them has pass
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_request", "u_regs.mbist_status"]
-reason = "MBIST start from tck into clk_core, and its status back"
+from = ["u_tap.mbist_request", "u_tap.mbist_reload"]
+reason = "MBIST level and reload flag from tck into clk_core; an Update-IR changes at most one of the two, so they need no common qualifier"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.status_toggle", "u_tap.status_taken"]
+reason = "MBIST status handshake: the sender's toggle into tck and the TAP's acknowledge back into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.status_sent"]
+reason = "MBIST status word, held from its toggle until the acknowledge has returned; the TAP loads or captures it only once the toggle has passed its synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -116,4 +126,4 @@ reason = "outside reset, asserted at once and released through a synchronizer in
 [[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
-reason = "the TAP reset clears the TAP flops directly, as IEEE 1149.1 defines it; TMS is high at its release, so the TAP stays in Test-Logic-Reset whatever the recovery time"
+reason = "the TAP reset clears the TAP and its status sender directly, as IEEE 1149.1 defines it for the TAP. In Test-Logic-Reset every TAP flop's next value equals its reset value except the lowest state bit (Test-Logic-Reset to Run-Test/Idle), so a release inside the recovery window leaves one of two legal states. The sender's toggle and word keep their reset values on the first clk_core edge after the release, because the send waits for its ready flag, and its sampling stages and each synchronizer's first stage take foreign data by design"

@@ -86,11 +86,11 @@ if {$mode ne "shift"} {
   # hold is left to the synchronizers on the read pointer
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks fe_clk]
 }
-# MBIST enable into clk_core and status back to tck pass synchronizers: two core periods
+# MBIST level, reload flag and status acknowledge into clk_core pass synchronizers: two core periods
 set_max_delay $async_bound_ns -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
-# hold is left to the MBIST enable synchronizer
+# hold is left to those synchronizers
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
-# MBIST status back to tck, bounded as above
+# MBIST status toggle and word into tck, bounded as above
 set_max_delay $async_bound_ns -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
-# hold is left to the MBIST status synchronizers
+# the toggle passes a synchronizer, and the word holds until the acknowledge has returned
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
