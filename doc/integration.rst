@@ -113,8 +113,10 @@ Reset
 which spans three ``fe_clk`` periods and 13 ``clk_core`` cycles. ``jtag_trst_n`` resets the
 TAP alone and must stay low for at least 50 ns. What each reset clears is given in the
 design plan (Resets), and what the ports show after each reset in the interface
-specification (Resets). Each release is synchronized inside the chip, so the board needs no
-timing relation between a reset's rising edge and any clock.
+specification (Resets). The release of ``rst_n`` is synchronized inside the chip and needs
+no timing relation to any clock. Because ``jtag_trst_n`` clears the TAP flops directly, TMS
+must be held high while it rises (as IEEE 1149.1 recommends), or the first rising TCK edge
+must come at least half a TCK period (25 ns) after it.
 
 Either reset may be asserted at any time. ``clk_core`` may be stopped during ``rst_n``,
 except where a MBIST run may be in progress, because the SRAMs leave their BIST port on a
@@ -123,8 +125,9 @@ except where a MBIST run may be in progress, because the SRAMs leave their BIST 
 1. Hold ``rst_n`` and ``jtag_trst_n`` low, and ``test_mode`` and ``scan_en`` low, until the
    supplies and ``clk_core`` are stable.
 2. Release both resets, in either order, each after its minimum low time.
-3. Start the first SPI frame at the rising edge of ``rst_n`` or later, load the codes into
-   the code SRAMs, then write each channel's rates and CONFIG.
+3. Start the first SPI frame at least 21.8 ns (three ``clk_core`` periods) after the rising
+   edge of ``rst_n``, load the codes into the code SRAMs, then write each channel's rates
+   and CONFIG.
 
 The front end stores samples again from the fifth ``fe_clk`` edge after the release of
 ``rst_n``. The SRAMs keep their contents through a reset, so codes are loaded after

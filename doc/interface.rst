@@ -103,8 +103,10 @@ SPI protocol
 
 The slave works in SPI mode 0: ``spi_sclk`` idles low, both sides sample on the rising edge
 and change on the falling edge, most significant bit first. ``spi_sclk`` runs at most at
-1/8 of ``clk_core`` (17.19 MHz). ``spi_cs_n`` falls at least half an SCLK period before the
-first rising edge and stays high at least 50 ns between frames.
+1/8 of ``clk_core`` (17.19 MHz), and each of its levels lasts at least four ``clk_core``
+periods (29.1 ns). ``spi_cs_n`` falls at least half an SCLK period before the first rising
+edge, rises no earlier than the last falling edge of ``spi_sclk`` and stays high at least
+50 ns between frames.
 
 A frame starts with a 16-bit header. Bit 15 is 1 for a write and 0 for a read, bits 14:0 are
 the word address.
@@ -118,6 +120,8 @@ Read frame
    The header is followed by eight turnaround bits, then by 64-bit words from the address
    and the following ones, as long as the master keeps clocking. ``spi_mosi`` is ignored
    after the header.
+
+In both frames the address wraps from 0x7FFF to 0x0000.
 
 ``spi_miso`` is driven from the fall of ``spi_cs_n`` until its rise and is high impedance
 otherwise. Bit 0 of the outgoing stream is driven when the slave detects the fall of
@@ -157,13 +161,13 @@ and a write to one is ignored. W1C bits are cleared by writing 1.
      - FAULT_SUMMARY
      - R
      - 0
-     - [11:0] channel fault (any of stopped, parity, lost, overrun, uncorrectable),
-       [16] FIFO overflow, [17] codes lost
+     - [4*NUM_ENGINES-1:0] channel fault (any of stopped, parity, lost, overrun,
+       uncorrectable), [16] FIFO overflow, [17] codes lost
    * - 0x0003
      - READY_SUMMARY
      - R
      - 0
-     - [11:0] channel has a ready slot
+     - [4*NUM_ENGINES-1:0] channel has a ready slot
    * - 0x0004
      - FIFO_STATUS
      - R, W1C
@@ -232,7 +236,8 @@ Channel STATUS
       * - 0
         - enabled
         - R
-        - the channel takes samples
+        - the enable bit of CONFIG, or 0 while the channel is stopped (1 during a restore
+          of an enabled channel)
       * - 1
         - restoring
         - R
@@ -285,7 +290,8 @@ ERR_INJECT
    1 carrier rate, 2 code phase, 3 code rate, 4 to 9 sum vector of early I, early Q, prompt
    I, prompt Q, late I, late Q, 10 to 15 carry vector in the same order. A bit beyond the
    field's width inverts nothing. The checkpoint fault inverts the chosen bits of the next
-   word written for the channel, after encoding.
+   word written for the channel, after encoding. A bit named twice with [23] set is inverted
+   twice, so the word is written unchanged.
 
 Interrupt and fault pins
    ``irq`` is IRQ_ENABLE[0] and any ready bit. ``fault`` is any channel's stopped, parity,
@@ -362,13 +368,15 @@ their minimum lengths, and the gate-level runs start from random register and me
        go on
      - ``test=resets``
    * - ``rst_n`` during an SPI read frame
-     - ``irq`` and ``fault`` low in the reset; a frame whose ``spi_cs_n`` falls as ``rst_n``
-       rises is served; registers read their reset values; the TAP keeps its instruction
+     - ``irq`` and ``fault`` low in the reset; a frame whose ``spi_cs_n`` falls at least
+       21.8 ns after ``rst_n`` rises is served, and one that falls within 21.8 ns of the rise
+       is served or ignored; registers read their reset values; the TAP keeps its instruction
      - ``test=resets``
    * - each reset alone and both, released at twelve points of the ``fe_clk`` period, during
        an SPI read, a MBIST run, a channel start or a TAP shift
-     - an SPI frame started at the release and the first TCK edge after ``jtag_trst_n`` are
-       served; an SPI frame across ``jtag_trst_n`` alone completes; samples flow again
+     - an SPI frame started at least 21.8 ns after the release of ``rst_n`` and the first TCK
+       edge after ``jtag_trst_n`` are served; an SPI frame across ``jtag_trst_n`` alone
+       completes; samples flow again
      - ``test=resets``
    * - ``rst_n`` in each of the six ``clk_core`` cycles after an ``fe_clk`` edge (sample
        word, pointer synchronizer stages, pop)
@@ -378,8 +386,8 @@ their minimum lengths, and the gate-level runs start from random register and me
        SAMPLE_COUNT of ``N - 5`` and a FIFO_STATUS of 0
      - ``test=resets``
    * - front-end side alone in reset (``fe_clk`` stopped across ``rst_n``)
-     - an SPI frame started at the release is served; SAMPLE_COUNT and FIFO_STATUS stay 0
-       until ``fe_clk`` returns, and then count as in the row above
+     - an SPI frame started at least 21.8 ns after the release is served; SAMPLE_COUNT and
+       FIFO_STATUS stay 0 until ``fe_clk`` returns, and then count as in the row above
      - ``test=resets``
    * - core side alone in reset (``clk_core`` stopped across ``rst_n``, no MBIST run)
      - ``irq`` and ``fault`` low; samples are neither stored nor counted as dropped. Once
@@ -434,9 +442,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
        access; words of one slot read while a checkpoint overwrites it may mix two dumps, and
        the overrun bit then shows it, since the host clears the ready bit only after reading
    * - checkpoints of several channels, host read of the state window
-     - checkpoints are written in channel order, from the channel after the one written
-       last; a host read that has waited 16 cycles holds off the next checkpoint start until
-       it is served, and the writer then goes on in the same order
+     - the writer, once free, takes the first queued entry in channel order from the
+       channel after the one written last; a host read that has waited 16 cycles holds off
+       the next checkpoint start until it is served, and the writer then goes on in the same
+       order
    * - host CONFIG or rate write, the channel's write-back
      - the host copy changes at once; a CONFIG write merges at the channel's next
        write-back, a rate write at the next accepted integration end or CONFIG merge; the

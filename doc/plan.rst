@@ -232,10 +232,12 @@ Sample take
 Write-back
    At the end of S4 the channel's state returns to R1 only when the check passes. The write
    into R1 merges, in this order of precedence: a restore merge, a configuration write, the
-   clear and rate take of an integration end, the one-bit error injection. A mismatch blocks
-   the write, so R1 keeps its old content, a copy of the channel ahead. The restoring flag of
-   the blocked channel (outside the loop) forces that slot's valid bit to 0 and blocks its
-   snapshots until the restore merges, so the copy advances nothing and is never dumped.
+   clear and rate take of an integration end, the one-bit error injection. A configuration
+   write that merges at the write-back of an integration end replaces that end, so no
+   snapshot is taken and no dump counts as lost. A mismatch blocks the write, so R1 keeps
+   its old content, a copy of the channel ahead. The restoring flag of the blocked channel
+   (outside the loop) forces that slot's valid bit to 0 and blocks its snapshots until the
+   restore merges, so the copy advances nothing and is never dumped.
 
 Restore
    A mismatch sets the channel's restoring flag and the parity fault, discards the
@@ -274,7 +276,9 @@ Restore
    checkpoint to ``T``. If an integration end falls inside that interval after a host rate
    write, the uninterrupted channel would have changed rate there, so its phases differ from
    the restored ones. The normal case, an upset within the integration that follows the
-   checkpoint, is exact.
+   checkpoint, is exact. A channel restored before its second code carry since its
+   configuration write takes the code's chip for ``P``, and one restored before its third
+   carry for ``L``, where the uninterrupted channel still holds 0.
 
 Dump and checkpoint
    At an integration end, when the check passes and the channel is not restoring, S4 copies
@@ -290,10 +294,10 @@ Dump and checkpoint
    channel's overrun bit. A snapshot that finds the channel's entry still occupied is lost
    (dump-lost bit). A configuration write to a channel with a queued snapshot lets it be
    written without setting its valid bit. Such a checkpoint still sets ready, latest and
-   overrun, but does not advance the sequence number. Slots alternate for each channel,
-   starting with slot 0 after reset, and a configuration write does not change the order.
-   A host read of the state window that has waited 16 cycles holds off the next checkpoint
-   start, so host reads are never starved.
+   overrun. It carries its own sequence number or 0, and the next checkpoint is numbered 0.
+   Slots alternate for each channel, starting with slot 0 after reset, and a configuration
+   write does not change the order. A host read of the state window that has waited 16
+   cycles holds off the next checkpoint start, so host reads are never starved.
 
 Checkpoint layout
    Slot ``s`` of channel ``k`` occupies state SRAM words ``16k + 8s`` to ``16k + 8s + 5``.
@@ -436,11 +440,12 @@ assert asynchronously, and 100 ns holds the front-end domain through at least tw
 Each domain alone behaves as follows.
 
 - While the core domain is in reset, SPI frames are ignored, ``spi_miso`` is released and
-  ``irq`` and ``fault`` are low. A frame whose ``spi_cs_n`` falls at or after the rising
-  edge of ``rst_n`` is served. The select synchronizer and its edge register have no reset,
-  so they keep sampling ``spi_cs_n`` during a reset and a frame begun in reset is never
-  taken for a new one. A fall within one ``clk_core`` period before the rise of ``rst_n``
-  may be served or ignored.
+  ``irq`` and ``fault`` are low. A frame whose ``spi_cs_n`` falls at least 21.8 ns (three
+  ``clk_core`` periods) after the rise of ``rst_n`` is served, and one whose ``spi_cs_n``
+  falls within 21.8 ns of that rise, before or after, is either served or ignored. The
+  window is the 14.54 ns that the two pad paths may differ by and one ``clk_core`` period.
+  The select synchronizer and its edge register have no reset, so they keep sampling
+  ``spi_cs_n`` during a reset and a frame begun in reset is never taken for a new one.
 - The FIFO accepts no sample until both of its sides are out of reset. Its write side
   releases two ``fe_clk`` edges after ``rst_n`` rises and then waits until the read side's
   reset release has crossed over. Samples before that are neither stored nor counted.
