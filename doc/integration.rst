@@ -126,13 +126,14 @@ except where a MBIST run may be in progress, because the SRAMs leave their BIST 
    supplies and ``clk_core`` are stable.
 2. Release both resets, in either order, each after its minimum low time.
 3. Start the first SPI frame at least 21.8 ns (three ``clk_core`` periods) after the rising
-   edge of ``rst_n``, load the codes into the code SRAMs, then write each channel's rates
-   and CONFIG.
+   edge of ``rst_n``, load the codes into the code SRAMs and clear codes lost, then write
+   each channel's rates and CONFIG.
 
 The front end stores samples again from the fifth ``fe_clk`` edge after the release of
-``rst_n``. The SRAMs keep their contents through a reset, so codes are loaded after
-power-up and after every MBIST run, which overwrites them and sets codes lost in
-MBIST_STATUS.
+``rst_n``. The SRAMs keep their contents through a reset, but the chip cannot tell a reset
+from a power-up, so ``rst_n`` sets codes lost in MBIST_STATUS. Every MBIST run that reached
+the memories overwrites the codes and sets it too. The host loads the codes and then clears
+codes lost.
 
 Test access
 -----------

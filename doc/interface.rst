@@ -160,7 +160,7 @@ and a write to one is ignored. W1C bits are cleared by writing 1.
    * - 0x0002
      - FAULT_SUMMARY
      - R
-     - 0
+     - 0x20000
      - [4*NUM_ENGINES-1:0] channel fault (any of stopped, parity, lost, overrun,
        uncorrectable), [16] FIFO overflow, [17] codes lost
    * - 0x0003
@@ -181,7 +181,7 @@ and a write to one is ignored. W1C bits are cleared by writing 1.
    * - 0x0006
      - MBIST_STATUS
      - R, W1C
-     - 0
+     - 0x4
      - [0] done, [1] running, [2] codes lost (W1C), [3 + 3e + s] fail of engine ``e``
        SRAM ``s`` (0 code data, 1 code pilot, 2 state)
    * - 0x0100 + 16c
@@ -334,9 +334,13 @@ captures 0001.
      - 1 bit, captures 0
 
 TDI is sampled on the rising edge of ``jtag_tck`` and TDO changes on the falling edge.
-Loading MBIST (Update-IR) starts a run, and loading any other instruction, Test-Logic-Reset
-or ``jtag_trst_n`` cuts it short. Capture-DR under MBIST takes the status, which is also
-readable as MBIST_STATUS. Done and the fail bits stay until the next run or ``rst_n``.
+An instruction takes effect on the falling TCK edge in Update-IR, and TCK may stop low
+after it. Loading MBIST starts a run, loading it again starts a new one, and loading any
+other instruction, Test-Logic-Reset or ``jtag_trst_n`` cuts it short. Capture-DR under
+MBIST takes the status, which is also readable as MBIST_STATUS. Each capture shows the
+status of one moment. After TCK has stopped, the first capture may show the status from
+before the stop and the next one the newest, so a tester polls until done. Done and the
+fail bits stay until the next run or ``rst_n``.
 
 Resets
 ------
@@ -402,7 +406,7 @@ their minimum lengths, and the gate-level runs start from random register and me
      - ``test=resets``
    * - ``rst_n``, alone and with ``jtag_trst_n``, from 20 ns before the MBIST request rises
        to 57 ns after it in 7 ns steps, and 5 us into a run
-     - no run starts after the reset, although MBIST stays loaded; MBIST_STATUS reads 0;
+     - no run starts after the reset, although MBIST stays loaded; MBIST_STATUS reads 0x4;
        the next load runs and passes. ``A_MEN`` and ``A_BIST_MEN`` are low around every
        ``A_BIST_EN`` change, through the reset as well
      - ``test=resets``
@@ -459,7 +463,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - MBIST, functional access
      - engines idle and finish the checkpoint in progress first; during the run host code
        writes are dropped, state reads return 0 and channel register writes update the host
-       copies; at the end all valid bits clear and codes lost is set
+       copies; at the end of a run that reached the memories all valid bits clear and codes
+       lost is set
    * - error injection, parity check
      - a state fault applies at the channel's next passing write-back and is found at the
        following S4

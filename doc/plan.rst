@@ -325,7 +325,7 @@ Checkpoint layout
    The flags are restored (bit 40), an earlier dump of this channel lost (41), and the
    channel number within the engine (43:42). Unused bits are 0. The sequence number counts
    the channel's written checkpoints from its last configuration write, modulo 256, so the
-   first checkpoint after a configuration write has number 0. ``hc`` and ``periods`` are
+   first checkpoint of a snapshot taken after a configuration write has number 0. ``hc`` and ``periods`` are
    always 0 in a checkpoint, because an integration end leaves both at 0, so the snapshot
    does not store them.
 
@@ -372,17 +372,29 @@ The TAP's MBIST instruction starts a March C- run on all nine SRAMs, each engine
 ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)}`` over the 256 words
 with all-zero and all-one data. Before switching a memory to its BIST port the sequencer
 asks for idle rotations and waits eight cycles with no sample taken and the dump unit
-quiet. A restore that only waits for its target does not hold the run back. A run starts on
-the rise of the synchronized MBIST level. ``A_MEN`` and ``A_BIST_MEN`` are low in the cycle before and
+quiet. A restore that only waits for its target does not hold the run back. The TAP sets
+the MBIST level on the falling TCK edge in Update-IR, and a run starts on the rise of the
+synchronized level. Loading MBIST again toggles a reload flag instead, which crosses on a
+synchronizer of its own and holds the enable low until every sequencer is idle, so the run
+starts again. ``A_MEN`` and ``A_BIST_MEN`` are low in the cycle before and
 the cycle after every change of ``A_BIST_EN``, also when a run is cut short by
-``jtag_trst_n``, a new instruction or ``rst_n``. At the end of every run that reached the
-memories, even one cut short, every checkpoint valid bit is cleared and the codes-lost
-status bit tells the host to reload codes. Done is set only by a complete run, and the fail
-bits of a partial run are kept. The ``A_BIST_EN`` register has no asynchronous reset, so
+``jtag_trst_n``, a new instruction or ``rst_n``. A run reaches the memories when its
+sequencer leaves the drain after the eight quiet cycles. Every such run ends in the release
+state, even one cut short by an instruction, Test-Logic-Reset or ``jtag_trst_n``, and the
+release clears every checkpoint valid bit and sets the codes-lost status bit, which tells
+the host to reload codes. A run cut short in the drain changes neither. ``rst_n`` clears
+the valid bits and sets codes lost by itself. Done is set only by a complete run, and the
+fail bits of a partial run are kept. The ``A_BIST_EN`` register has no asynchronous reset, so
 that under ``rst_n`` it falls on a clock edge with both enables already low. This needs
 ``clk_core`` to run during a reset, which the minimum reset length of 100 ns (13 cycles)
 covers. A run takes
-about 2,600 core cycles. Samples that arrive while the engines idle are dropped and counted
+about 2,600 core cycles.
+
+The status reaches the TAP as one word. A sender in ``clk_core`` sends the word once it has
+stood unchanged for a cycle and the previous word has been acknowledged, and the TAP loads
+it once the sender's toggle has passed its synchronizer. A capture therefore always shows a
+status that existed, also when ``rst_n`` clears it. After TCK has stopped, the first capture
+may show the word from before the stop and the next one the newest. Samples that arrive while the engines idle are dropped and counted
 by the FIFO.
 
 Clocks
@@ -410,7 +422,8 @@ Clocks
 
 The three clocks are mutually asynchronous. The crossings are the FIFO's Gray pointers
 (two-stage synchronizers each way), the reset release into each domain, the SPI pins into
-``clk_core``, the MBIST enable from ``tck`` to ``clk_core`` and the MBIST status back.
+``clk_core``, the MBIST level and reload flag from ``tck`` to ``clk_core``, and the MBIST
+status back as a word with a toggle handshake.
 
 Resets
 ------
@@ -428,7 +441,8 @@ the TAP alone, which also resets after five TCK cycles with TMS high.
    * - ``rst_n``
      - 100 ns (3 ``fe_clk`` periods)
      - engines, dump units, FIFO both sides, SPI slave, registers, MBIST sequencers and
-       every checkpoint valid bit; a running MBIST stops with the access rule kept
+       every checkpoint valid bit, and sets codes lost; a running MBIST stops with the access
+       rule kept
    * - ``jtag_trst_n``
      - 50 ns
      - TAP state (Test-Logic-Reset), instruction (IDCODE); a running MBIST stops
@@ -453,10 +467,13 @@ Each domain alone behaves as follows.
   ``clk_core``. A W1C clear in the cycle of a new drop keeps the overflow bit set and
   restarts the count at the new drops.
 - ``jtag_trst_n`` alone leaves the core running. A MBIST run in progress is stopped as for a
-  new instruction, and the engines resume. It clears the TAP flops directly, without a
-  synchronizer, so the first TCK edge after its release already moves the state machine.
-- ``rst_n`` alone leaves the TAP state and instruction unchanged. The MBIST status reads
-  zero until the next run. A MBIST instruction still loaded starts no run after ``rst_n``
+  new instruction, and the engines resume. It clears the TAP flops and the status sender
+  directly, without a synchronizer, so a rising TCK edge within their recovery time after
+  the release may be lost, and the TAP is then still in Test-Logic-Reset or already in
+  Run-Test/Idle. The next edge moves the state machine.
+- ``rst_n`` alone leaves the TAP state and instruction unchanged. MBIST_STATUS reads 0x4
+  (codes lost alone) until the next run, because the SRAMs keep what a run or the power-up
+  left in them and the chip cannot tell a reset from a power-up. A MBIST instruction still loaded starts no run after ``rst_n``
   until it is loaded again.
 
 Modes
