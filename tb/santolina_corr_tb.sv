@@ -823,6 +823,11 @@ module santolina_corr_tb;
     expect_equal("ID", value, ID_VALUE);
   endtask
 
+  // every rst_n sets codes lost, so the host clears it once it has loaded the codes
+  task automatic clear_codes_lost();
+    reg_write(MBIST_STATUS_ADDRESS, 64'h4);
+  endtask
+
   // code traffic that leaves the running channels' codes as they are
   int stream_step = 0;
 
@@ -870,6 +875,7 @@ module santolina_corr_tb;
     reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
     for (int segment = 0; segment < segment_count; segment++)
       load_code(segment);
+    clear_codes_lost();
     for (int segment = 0; segment < segment_count; segment++)
       configure_segment(segment);
     while (!all_dumps_seen()) begin
@@ -931,7 +937,8 @@ module santolina_corr_tb;
     spi_read(ID_ADDRESS, 8);
     expect_equal("ID in a burst", spi_words[0], ID_VALUE);
     expect_equal("IRQ_ENABLE in a burst", spi_words[1], 64'h1);
-    expect_equal("MBIST_STATUS after reset", spi_words[6], 64'h0);
+    expect_equal("FAULT_SUMMARY after reset", spi_words[2], 64'h2_0000);
+    expect_equal("MBIST_STATUS after reset", spi_words[6], 64'h4);
     expect_equal("unmapped 0007", spi_words[7], 64'h0);
 
     // read-only registers and unmapped addresses ignore writes
@@ -956,6 +963,7 @@ module santolina_corr_tb;
 
     // W1C and irq on the first checkpoint
     load_code(0);
+    clear_codes_lost();
     configure_segment(0);
     wait_irq(200.0);
     reg_read(READY_SUMMARY_ADDRESS, value);
@@ -1366,6 +1374,7 @@ module santolina_corr_tb;
     tap_step(1'b0, 1'b0, tdo);
     for (int segment = 0; segment < 4; segment++)
       load_code(segment);
+    clear_codes_lost();
     for (int segment = 0; segment < 4; segment++)
       configure_segment(segment);
     service_until(1, 400.0);
@@ -1455,30 +1464,43 @@ module santolina_corr_tb;
     jtag_trst_n = 1'b1;
     #1000.0;
     read_mbist_status(value);
-    if (value[1:0] !== 2'b00)
-      fail($sformatf("MBIST_STATUS %016h after jtag_trst_n", value));
-    if (value[2] !== 1'b1)
-      fail($sformatf("MBIST_STATUS %016h without codes lost after a run cut short", value));
+    expect_equal("MBIST_STATUS after jtag_trst_n cut a run in the SRAMs", value, 64'h4);
     tap_step(1'b0, 1'b0, tdo);
     check_idcode("after jtag_trst_n");
 
-    // runs cut short while the engines drain and around the switch to the BIST ports
+    // Runs cut short while the engines drain and around the switch to the BIST ports, 30 to
+    // 81 ns after the falling TCK edge in Update-IR (tap_instruction returns on the rising edge
+    // 25 ns after it). The run leaves the drain no earlier than 11 clk_core cycles after the
+    // first clk_core edge that follows that falling edge, and the cut takes two cycles to reach
+    // the sequencer, so a cut before 65 ns stops the run in the drain and leaves codes lost
+    // clear. A sample taken as the drain begins restarts its count, so a later cut may stop the
+    // run in the drain or after it has reached the SRAMs, and either result is correct.
+    reg_write(MBIST_STATUS_ADDRESS, 64'h4);
     for (int attempt = 0; attempt < 8; attempt++) begin
+      real cut;
+      bit allowed;
+      cut = 30.0 + 7.3 * attempt;
       tap_instruction(IR_MBIST, captured);
-      #(5.0 + 7.3 * attempt);
+      #(cut - 25.0);
       jtag_trst_n = 1'b0;
       #50.0;
       jtag_trst_n = 1'b1;
       #1000.0;
       read_mbist_status(value);
-      if (value[1:0] !== 2'b00)
-        fail($sformatf("MBIST_STATUS %016h after jtag_trst_n %0.1f ns after Update-IR", value, 5.0 + 7.3 * attempt));
+      if (cut < 65.0)
+        allowed = value === 64'h0;
+      else
+        allowed = value === 64'h0 || value === 64'h4;
+      if (!allowed)
+        fail($sformatf("MBIST_STATUS %016h after jtag_trst_n %0.1f ns after the falling edge in Update-IR", value,
+                       cut));
+      if (value[2])
+        reg_write(MBIST_STATUS_ADDRESS, 64'h4);
       tap_step(1'b0, 1'b0, tdo);
     end
     check_idcode("after runs cut short");
     check_sample_flow("after a run cut short", 10.0);
     reg_write(FIFO_STATUS_ADDRESS, 64'h1_0000);
-    reg_write(MBIST_STATUS_ADDRESS, 64'h4);
     release_all();
 
     // codes reloaded, channels restarted
@@ -1486,6 +1508,7 @@ module santolina_corr_tb;
       load_code(segment);
     for (int segment = 4; segment < 8; segment++)
       configure_segment(segment);
+    clear_codes_lost();
     service_until(1, 700.0);
     reg_read(FAULT_SUMMARY_ADDRESS, value);
     expect_equal("FAULT_SUMMARY at the end", value, 64'h0);
@@ -1916,6 +1939,7 @@ module santolina_corr_tb;
     reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
     for (int segment = 0; segment < segment_count; segment++)
       load_code(segment);
+    clear_codes_lost();
     for (int segment = 0; segment < segment_count; segment++)
       configure_segment(segment);
     start_service();
@@ -2133,6 +2157,7 @@ module santolina_corr_tb;
     for (int segment = 0; segment < 7; segment++)
       if (segment_channel(segment) < 8)
         load_code(segment);
+    clear_codes_lost();
     for (int segment = 0; segment < 7; segment++)
       configure_segment(segment);
     for (int channel = 8; channel < 12; channel++) begin
@@ -2242,11 +2267,13 @@ module santolina_corr_tb;
 
   // resets alone and together, in mid-traffic, at their minimum lengths
   task automatic check_reset_values(input string when);
+    // codes lost is set in FAULT_SUMMARY and MBIST_STATUS
+    logic [63:0] expected [8] = '{ID_VALUE, 64'h0, 64'h2_0000, 64'h0, 64'h0, 64'h0, 64'h4, 64'h0};
     spi_read(ID_ADDRESS, 8);
     expect_equal({"ID ", when}, spi_words[0], ID_VALUE);
     for (int index = 1; index < 8; index++)
       if (index != 5)
-        expect_equal($sformatf("register %0d %s", index, when), spi_words[index], 64'h0);
+        expect_equal($sformatf("register %0d %s", index, when), spi_words[index], expected[index]);
     if (int'(spi_words[5][23:0]) > fe_edge - release_edge)
       fail($sformatf("SAMPLE_COUNT %0d %s, %0d fe_clk edges after the release", spi_words[5][23:0], when,
                      fe_edge - release_edge));
@@ -2276,6 +2303,7 @@ module santolina_corr_tb;
     reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
     tap_step(1'b0, 1'b0, tdo);
     load_code(0);
+    clear_codes_lost();
     configure_segment(0);
 
     // jtag_trst_n during a shift; the TAP answers in its first cycle, the core runs on
@@ -2376,9 +2404,9 @@ module santolina_corr_tb;
           join
         end
       join
-      // jtag_trst_n alone leaves the frame in flight to finish
+      // jtag_trst_n alone leaves the frame in flight to finish, with codes lost from the rst_n before
       if (kind == 1 && state == 0) begin
-        if (spi_words[0][23:0] == 24'h0 || spi_words[1] !== 64'h0 || spi_words[2] !== 64'h0 || spi_words[3] !== 64'h0)
+        if (spi_words[0][23:0] == 24'h0 || spi_words[1] !== 64'h4 || spi_words[2] !== 64'h0 || spi_words[3] !== 64'h0)
           fail($sformatf("SPI read across jtag_trst_n: %016h %016h %016h %016h", spi_words[0], spi_words[1],
                          spi_words[2], spi_words[3]));
       end
@@ -2408,6 +2436,7 @@ module santolina_corr_tb;
     reg_write(IRQ_ENABLE_ADDRESS, 64'h1);
     load_code(1);
     configure_segment(1);
+    clear_codes_lost();
     service_until(1, 200.0);
 
     // the registers of every channel, all their bits set but the enable and arm bits, clear under rst_n
@@ -2564,8 +2593,9 @@ module santolina_corr_tb;
   endtask
 
   // rst_n, alone and with jtag_trst_n, from 20 ns before the MBIST request rises, through its
-  // synchronizer, into the running sequencer. An instruction still loaded starts no run after
-  // rst_n, so the status reads zero at once and after the time a run takes.
+  // synchronizer, into the running sequencer. The request rises on the falling TCK edge in
+  // Update-IR, 475 ns after the scan starts. An instruction still loaded starts no run after
+  // rst_n, so the status reads codes lost alone at once and after the time a run takes.
   task automatic reset_mbist_start();
     logic [63:0] value;
     logic [3:0] captured;
@@ -2580,7 +2610,7 @@ module santolina_corr_tb;
       fork
         tap_instruction(IR_MBIST, captured);
         begin
-          #(500.0 + offset);
+          #(475.0 + offset);
           assert_core_reset();
           if (both)
             jtag_trst_n = 1'b0;
@@ -2594,11 +2624,11 @@ module santolina_corr_tb;
         tap_step(1'b0, 1'b0, tdo);
       read_mbist_status(value);
       expect_equal($sformatf("MBIST_STATUS after %s %0.0f ns from the MBIST request",
-                             both ? "both resets" : "rst_n", offset), value, 64'h0);
+                             both ? "both resets" : "rst_n", offset), value, 64'h4);
     end
     #25000.0;
     read_mbist_status(value);
-    expect_equal("MBIST_STATUS 25 us after the last reset across a MBIST start", value, 64'h0);
+    expect_equal("MBIST_STATUS 25 us after the last reset across a MBIST start", value, 64'h4);
 
     // once more well into the run, with the memories on their BIST ports
     tap_instruction(IR_IDCODE, captured);
@@ -2612,7 +2642,7 @@ module santolina_corr_tb;
     release_core_reset();
     #25000.0;
     read_mbist_status(value);
-    expect_equal("MBIST_STATUS 25 us after rst_n cut a run", value, 64'h0);
+    expect_equal("MBIST_STATUS 25 us after rst_n cut a run", value, 64'h4);
 
     // the next load runs on memories and sequencers that the reset left consistent
     tap_instruction(IR_IDCODE, captured);
@@ -2624,17 +2654,22 @@ module santolina_corr_tb;
     reg_write(FIFO_STATUS_ADDRESS, 64'h1_0000);
   endtask
 
-  // rst_n in each TCK cycle of the status transfer into the TAP. Capture-DR takes what the TAP's
-  // synchronizer sampled two TCK edges earlier, so the status of the run or zero.
+  // rst_n in each TCK cycle of the status transfer into the TAP. rst_n clears the status word,
+  // which the core side sends on the third clk_core edge after the fall, and Capture-DR takes a
+  // sent word once its toggle has passed two rising TCK edges. So rst_n 122 ns or more before
+  // the capture gives 0, less than 115 ns before it the status of the run, and in between
+  // either, never a mix of the two.
+  real status_reset_offsets [7] = '{-130.0, -118.0, -105.0, -80.0, -55.0, -30.0, -5.0};
+
   task automatic reset_mbist_status();
     logic [63:0] value;
     logic [63:0] data_out;
     logic [3:0] captured;
     logic tdo;
     real offset;
-    logic [10:0] expected;
-    for (int step = 0; step < 6; step++) begin
-      offset = -130.0 + 25.0 * step;
+    bit allowed;
+    foreach (status_reset_offsets[step]) begin
+      offset = status_reset_offsets[step];
       tap_instruction(IR_IDCODE, captured);
       tap_instruction(IR_MBIST, captured);
       wait_mbist_done(100.0, value);
@@ -2660,12 +2695,16 @@ module santolina_corr_tb;
           release_core_reset();
         end
       join
-      expected = offset < -100.0 ? 11'h0 : 11'h1;
-      if (data_out[10:0] !== expected)
-        fail($sformatf("MBIST data register %03h with rst_n %0.0f ns from the capture, %03h expected", data_out[10:0],
-                       offset, expected));
+      if (offset <= -122.0)
+        allowed = data_out[10:0] === 11'h0;
+      else if (offset >= -115.0)
+        allowed = data_out[10:0] === 11'h1;
+      else
+        allowed = data_out[10:0] === 11'h0 || data_out[10:0] === 11'h1;
+      if (!allowed)
+        fail($sformatf("MBIST data register %03h with rst_n %0.0f ns from the capture", data_out[10:0], offset));
       read_mbist_status(value);
-      expect_equal("MBIST_STATUS after rst_n", value, 64'h0);
+      expect_equal("MBIST_STATUS after rst_n", value, 64'h4);
     end
     tap_instruction(IR_IDCODE, captured);
   endtask
