@@ -136,10 +136,14 @@ module santolina_corr_tb;
     end
   end
 
+  // a run may hold it low, from a falling edge on
+  bit tck_stopped = 1'b0;
+
   initial begin
     #11.3;
     forever begin
-      jtag_tck = 1'b1;
+      if (!tck_stopped)
+        jtag_tck = 1'b1;
       #25.0;
       jtag_tck = 1'b0;
       #25.0;
@@ -394,6 +398,18 @@ module santolina_corr_tb;
     logic [63:0] data_out;
     tap_shift(1'b1, 4, {60'b0, instruction}, data_out);
     captured = data_out[3:0];
+  endtask
+
+  // from Run-Test/Idle into Update-IR, whose falling TCK edge latches the instruction
+  task automatic tap_scan_to_update(input logic [3:0] instruction);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int index = 0; index < 4; index++)
+      tap_step(index == 3, instruction[index], tdo);
+    tap_step(1'b1, 1'b0, tdo);
   endtask
 
   // case files
@@ -1354,6 +1370,123 @@ module santolina_corr_tb;
       fail($sformatf("fewer than %0d checkpoints from the configured channels", count));
   endtask
 
+  // A complete run after both resets at their power-up lengths, then rst_n alone. The run has
+  // overwritten the codes, so codes lost must still read 1 after the reset.
+  task automatic mbist_then_core_reset();
+    logic [63:0] value;
+    logic [3:0] captured;
+    logic tdo;
+    power_up(2);
+    fe_clock_stopped = 1'b1;
+    repeat (300) @(posedge clk_core);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_instruction(IR_MBIST, captured);
+    wait_mbist_done(100.0, value);
+    expect_equal("MBIST_STATUS of a run after both resets", value, 64'h5);
+    assert_core_reset();
+    #(CORE_RESET_NS);
+    release_core_reset();
+    repeat (50) @(posedge clk_core);
+    read_mbist_status(value);
+    expect_equal("MBIST_STATUS 50 clk_core cycles after rst_n that followed a run", value, 64'h4);
+  endtask
+
+  // TCK held low after the falling edge in Update-IR, which latches MBIST and starts a run.
+  // Once TCK runs again, its first capture may still show a word sent before or during the
+  // stop, and the next one must show the newest.
+  task automatic mbist_tck_stopped();
+    logic [63:0] value;
+    logic [63:0] data_out;
+    logic [10:0] first;
+    logic tdo;
+    reset_chip(200.0);
+    repeat (300) @(posedge clk_core);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_scan_to_update(IR_MBIST);
+    @(negedge jtag_tck);
+    tck_stopped = 1'b1;
+    jtag_tms = 1'b0;
+    repeat (4000) @(posedge clk_core);
+    read_mbist_status(value);
+    expect_equal("MBIST_STATUS 4000 clk_core cycles after Update-IR with TCK held low", value, 64'h5);
+
+    tck_stopped = 1'b0;
+    tap_shift(1'b0, 11, 64'h0, data_out);
+    first = data_out[10:0];
+    tap_shift(1'b0, 11, 64'h0, data_out);
+    if (first !== 11'h0 && first !== 11'h2 && first !== 11'h1)
+      fail($sformatf("MBIST data register %03h in the first capture after TCK was held low", first));
+    else if (verbose)
+      $display("bench: MBIST data register %03h in the first capture after TCK was held low", first);
+    expect_equal("MBIST data register in the second capture after TCK was held low", data_out[10:0], 64'h1);
+  endtask
+
+  // MBIST loaded again, with MBIST the current instruction, starts a new run after a complete
+  // one. Loaded again during that run, it cuts it and starts another, so done comes a whole
+  // run after the last load. Without the restart the run would end 14 us after it.
+  task automatic mbist_loaded_again();
+    logic [63:0] value;
+    logic [3:0] captured;
+    reg_write(MBIST_STATUS_ADDRESS, 64'h4);
+    tap_instruction(IR_MBIST, captured);
+    #5000.0;
+    tap_instruction(IR_MBIST, captured);
+    #14000.0;
+    read_mbist_status(value);
+    expect_equal("MBIST_STATUS 14 us after MBIST was loaded again during a run", value, 64'h6);
+    wait_mbist_done(100.0, value);
+    expect_equal("MBIST_STATUS of a run loaded again", value, 64'h5);
+  endtask
+
+  // A run cut by jtag_trst_n 40 to 100 ns after the falling TCK edge in Update-IR stops in the
+  // drain, before it reaches the SRAMs, so codes and checkpoint slots are kept and neither
+  // codes lost nor a valid-bit clear may follow. A cut from 150 ns on has reached them and
+  // gives both.
+  task automatic mbist_cut_in_drain();
+    logic [63:0] value;
+    logic [63:0] kept [ENGINES][2];
+    logic tdo;
+    reset_chip(200.0);
+    configure_alike();
+    repeat (320) @(posedge fe_clk);
+    fe_clock_stopped = 1'b1;
+    repeat (300) @(posedge clk_core);
+    clear_codes_lost();
+    for (int engine = 0; engine < ENGINES; engine++)
+      for (int slot = 0; slot < 2; slot++)
+        reg_read(state_address(engine, 8 * slot + 5), kept[engine][slot]);
+
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      real cut;
+      cut = attempt == 0 ? 40.0 : 150.0;
+      tap_step(1'b0, 1'b0, tdo);
+      tap_scan_to_update(IR_MBIST);
+      @(negedge jtag_tck);
+      jtag_tms = 1'b0;
+      #(cut);
+      jtag_trst_n = 1'b0;
+      #60.0;
+      jtag_trst_n = 1'b1;
+      repeat (4000) @(posedge clk_core);
+      read_mbist_status(value);
+      expect_equal($sformatf("MBIST_STATUS after jtag_trst_n %0.0f ns after the falling edge in Update-IR", cut), value,
+                   attempt == 0 ? 64'h0 : 64'h4);
+      for (int channel = 0; channel < CHANNELS; channel += attempt == 0 ? 1 : 4) begin
+        reg_read(channel_address(channel, STATUS), value);
+        if (value[STATUS_VALID0 +: 2] !== (attempt == 0 ? 2'b11 : 2'b00))
+          fail($sformatf("channel %0d STATUS %016h after jtag_trst_n %0.0f ns after the falling edge in Update-IR",
+                         channel, value, cut));
+      end
+      if (attempt == 0)
+        for (int engine = 0; engine < ENGINES; engine++)
+          for (int slot = 0; slot < 2; slot++) begin
+            reg_read(state_address(engine, 8 * slot + 5), value);
+            expect_equal($sformatf("engine %0d channel 0 slot %0d word 5 after a run cut in the drain", engine, slot),
+                         value, kept[engine][slot]);
+          end
+    end
+  endtask
+
   // MBIST while channels track, a run cut short by jtag_trst_n, then channels restarted
   task automatic run_mbist();
     logic [63:0] value;
@@ -1512,6 +1645,12 @@ module santolina_corr_tb;
     service_until(1, 700.0);
     reg_read(FAULT_SUMMARY_ADDRESS, value);
     expect_equal("FAULT_SUMMARY at the end", value, 64'h0);
+
+    // fe_clk stands from here on, so edge_time no longer holds
+    mbist_cut_in_drain();
+    mbist_then_core_reset();
+    mbist_tck_stopped();
+    mbist_loaded_again();
   endtask
 
   // error injection
@@ -2630,25 +2769,29 @@ module santolina_corr_tb;
     read_mbist_status(value);
     expect_equal("MBIST_STATUS 25 us after the last reset across a MBIST start", value, 64'h4);
 
-    // once more well into the run, with the memories on their BIST ports
+    // Once more 700 clk_core cycles into a run, which has overwritten codes in every SRAM by
+    // then. Codes lost is clear before the run, so only the run and the reset can set it.
     tap_instruction(IR_IDCODE, captured);
+    reg_write(MBIST_STATUS_ADDRESS, 64'h4);
     tap_instruction(IR_MBIST, captured);
-    #5000.0;
+    repeat (700) @(posedge clk_core);
     read_mbist_status(value);
-    if (value[1] !== 1'b1)
-      fail($sformatf("MBIST_STATUS %016h, run not started", value));
+    expect_equal("MBIST_STATUS 700 clk_core cycles into a run", value, 64'h2);
     assert_core_reset();
     #(CORE_RESET_NS);
     release_core_reset();
-    #25000.0;
+    repeat (50) @(posedge clk_core);
+    read_mbist_status(value);
+    expect_equal("MBIST_STATUS 50 clk_core cycles after rst_n cut a run in the SRAMs", value, 64'h4);
+    #20000.0;
     read_mbist_status(value);
     expect_equal("MBIST_STATUS 25 us after rst_n cut a run", value, 64'h4);
 
-    // the next load runs on memories and sequencers that the reset left consistent
-    tap_instruction(IR_IDCODE, captured);
+    // MBIST loaded again, without another instruction between, runs on memories and
+    // sequencers that the reset left consistent
     tap_instruction(IR_MBIST, captured);
     wait_mbist_done(100.0, value);
-    expect_equal("MBIST_STATUS of a run after rst_n", value, 64'h5);
+    expect_equal("MBIST_STATUS of a run loaded again after rst_n", value, 64'h5);
     reg_write(MBIST_STATUS_ADDRESS, 64'h4);
     check_sample_flow("after the MBIST runs cut by rst_n", 5.0);
     reg_write(FIFO_STATUS_ADDRESS, 64'h1_0000);
