@@ -114,7 +114,7 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the test of the ECO's SPEF filter, sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, the test of the ECO's SPEF filter, sign-off's lock, design, bench, coverage and mutants checks, a simulation of the RTL in which every synchronizer takes a changing bit old or new at random while JTAG polls the MBIST status (`make status-crossing`), the flow through placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into build/santolina_corr |
 | `make route gds views` | clock tree, global and detailed route with antenna repair, the sealed and filled GDS, and the hand-off views (netlist, LEF, SPEF and Liberty for each corner, SDC for each mode, pinout and bonding list) |
 | `make eco` | timing repair on the routed database in three rounds (eco.odb, eco2.odb on it, and eco3.odb on that at a setup margin of 0.2 ns), each on its input's extraction made in a session of its own, with the nets that its timing repairs change judged on their global routes, each routing only the nets it changed (`ECO_REROUTE=all` routes every net again); the third round's output is the final database |
