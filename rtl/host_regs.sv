@@ -63,6 +63,8 @@ module host_regs #(
   logic                   mbist_request_synced;
   logic                   mbist_reload_synced;
   logic                   mbist_reload_seen;
+  logic [1:0]             mbist_reload_fill;
+  logic                   mbist_reloaded;
   logic                   mbist_restart;
   logic                   mbist_armed;
   logic [StatusBits-1:0]  mbist_status_now;
@@ -188,18 +190,26 @@ module host_regs #(
     .q     (mbist_reload_synced)
   );
 
-  // a reload holds the enable low until every sequencer is idle, so that it restarts the run
+  // A reload arms the enable and holds it low until every sequencer is idle, so that it
+  // restarts the run, also after rst_n. Changes count only once the synchronizer and the
+  // seen flag hold the TAP's flag after a reset, so rst_n alone never looks like a reload.
+  assign mbist_reloaded = mbist_reload_fill == 2'd3 && mbist_reload_synced != mbist_reload_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_armed <= 1'b0;
       mbist_reload_seen <= 1'b0;
+      mbist_reload_fill <= '0;
       mbist_restart <= 1'b0;
     end else begin
-      if (!mbist_request_synced) begin
+      if (!mbist_request_synced || mbist_reloaded) begin
         mbist_armed <= 1'b1;
       end
       mbist_reload_seen <= mbist_reload_synced;
-      if (mbist_reload_synced != mbist_reload_seen) begin
+      if (mbist_reload_fill != 2'd3) begin
+        mbist_reload_fill <= mbist_reload_fill + 2'd1;
+      end
+      if (mbist_reloaded) begin
         mbist_restart <= 1'b1;
       end else if (!(|mbist_running)) begin
         mbist_restart <= 1'b0;
@@ -207,8 +217,7 @@ module host_regs #(
     end
   end
 
-  assign mbist_enable = mbist_request_synced && mbist_armed && !mbist_restart
-                     && mbist_reload_synced == mbist_reload_seen;
+  assign mbist_enable = mbist_request_synced && mbist_armed && !mbist_restart && !mbist_reloaded;
 
   // status, registered once for the register map and the tap
   // rst_n sets codes lost, because the SRAMs keep whatever a run or the power-up left in them
