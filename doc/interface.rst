@@ -411,8 +411,9 @@ their minimum lengths, and the gate-level runs start from random register and me
        ``A_BIST_EN`` change, through the reset as well
      - ``test=resets``
    * - ``rst_n`` in each TCK cycle of the status transfer before a Capture-DR under MBIST
-     - the data register holds the status of the run if ``rst_n`` falls after the TCK edge
-       two before the capture, and 0 otherwise; MBIST_STATUS then reads 0
+     - the data register holds 0 if ``rst_n`` falls 122 ns or more before the capture edge,
+       the status of the run if it falls less than 115 ns before it, and one of the two in
+       between, never a mix; MBIST_STATUS then reads 0x4
      - ``test=resets``
    * - ``rst_n`` in a checkpoint burst, 11 ``clk_core`` cycles after ``irq`` rises, with all
        four channels of every engine queued
@@ -420,7 +421,9 @@ their minimum lengths, and the gate-level runs start from random register and me
        channels in channel order, two or three of them
      - ``test=resets``
    * - ``jtag_trst_n`` across the MBIST start and the switch to the BIST ports, in 7.3 ns steps
-     - the run stops with the access rule kept and samples flow again
+     - the run stops with the access rule kept and samples flow again; codes lost is set
+       only where the run had left the drain, never for a cut less than 65 ns after the
+       falling TCK edge in Update-IR
      - ``test=mbist``
 
 Meeting requests

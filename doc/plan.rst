@@ -375,8 +375,8 @@ asks for idle rotations and waits eight cycles with no sample taken and the dump
 quiet. A restore that only waits for its target does not hold the run back. The TAP sets
 the MBIST level on the falling TCK edge in Update-IR, and a run starts on the rise of the
 synchronized level. Loading MBIST again toggles a reload flag instead, which crosses on a
-synchronizer of its own and holds the enable low until every sequencer is idle, so the run
-starts again. ``A_MEN`` and ``A_BIST_MEN`` are low in the cycle before and
+synchronizer of its own, arms the enable also after ``rst_n`` and holds it low until every
+sequencer is idle, so the run starts again. ``A_MEN`` and ``A_BIST_MEN`` are low in the cycle before and
 the cycle after every change of ``A_BIST_EN``, also when a run is cut short by
 ``jtag_trst_n``, a new instruction or ``rst_n``. A run reaches the memories when its
 sequencer leaves the drain after the eight quiet cycles. Every such run ends in the release
