@@ -76,8 +76,8 @@ routed netlists from three random start states and from all ones (gatesim).
        by ``jtag_trst_n``; ``test=resets``: runs cut by ``rst_n`` across the start and 5 us
        in; assertion on the macro pins in ``state_sram`` and ``code_sram``, held through
        ``rst_n``
-     - both runs pass in route 6, route 8, ECO 8c, route 9 and route 11, with the assertions on in the RTL runs. ``make gl-mbist``
-       passes on route 6's, route 8's, ECO 8c's, route 9's and route 11's final netlists (nine SRAMs, four start states)
+     - both runs pass in route 6, route 8, ECO 8c, route 9, route 11 and route 12, with the assertions on in the RTL runs. ``make gl-mbist``
+       passes on route 6's, route 8's, ECO 8c's, route 9's, route 11's and route 12's final netlists (nine SRAMs, four start states)
    * - DR-6
      - At 17 MHz SCLK the slave changed MISO after the launching edge plus two
        synchronizer stages and an edge detect, so MISO settled about 27.6 ns into a 29.1 ns

@@ -151,8 +151,8 @@ in operation, where gates at both ends of every chain hold ``scan_out`` low.
      - content
    * - scan
      - ``test_mode``, ``scan_en``, ``clk_core``, ``fe_data[5:0]`` in, ``scan_out[5:0]`` out
-     - six chains, five of 2,558 flops and one of 2,557 in route 6, route 8, route 9 and route 11; the 81 TAP flops are off
-       the chains
+     - six chains, five of 2,559 flops and one of 2,558 in route 12; the 111 TAP flops,
+       with the MBIST status sender, are off the chains
    * - TAP
      - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``
      - IEEE 1149.1 state machine, 4-bit instruction register, IDCODE 0x15C0C001 after reset,

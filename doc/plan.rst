@@ -509,7 +509,7 @@ Full scan in six chains. In test mode the scan inputs are
 the test enable on ``scan_en``. The TAP flops stay off the chains so that the TAP works in
 test mode. No chain ends on a synchronizer's first stage. The RTL declares ``scan_out`` and
 drives it low. The flow replaces flops by scan flops and stitches the chains by placement.
-The design has 15,347 scan flops, so a chain holds about 2,560. Each chain runs through
+The design has 15,353 scan flops, so a chain holds about 2,560. Each chain runs through
 the flops of one clock root (a clock gate or the ungated clock) before it moves to the
 next, because a shift from one gated branch into another sees the skew between them. On
 route 3, where chains crossed branches at random, 2,216 of the 2,225 hold buffers on scan

@@ -11,10 +11,9 @@ dumps over SPI, and the TAP runs a March BIST on all nine SRAMs. The chip is one
 
 ![routed design](runs/routed.png)
 
-The picture is route 11 (runs/route11.rst, `make routed-image` on its final database), the
-database of release 1.1, which signs off: three engine bands with their SRAMs, the 2 um
-seams, the middle channel and the empty keep-out at the north-east corner. Power straps and
-fill cells are left out.
+The picture is route 12 (runs/route12.rst, `make routed-image` on its final database): three
+engine bands with their SRAMs, the 2 um seams, the middle channel and the empty keep-out at
+the north-east corner. Power straps and fill cells are left out.
 
 ## RTL
 
@@ -26,9 +25,28 @@ the rtl check pass on it. Its synthesis gives 1,223,930 um2 of standard cells (6
 cells, 797 ties, 15,428 flops), within 0.2% of the frozen outline's figure, so the outline
 stays: a core of 1,995.84 um square and a die of 2,704 um square (doc/plan.rst, Floorplan).
 
+After release 1.1 the MBIST status path and the TAP changed (aa05ce6, 84732fb). The TAP
+latches the instruction and the MBIST level on the falling TCK edge in Update-IR, and a
+second load of MBIST toggles a reload flag that restarts the run, also after `rst_n`. The
+status word reaches the TAP by a toggle handshake, so every capture shows a status that
+existed. `rst_n` sets codes lost, and of the MBIST runs only one that reached the memories
+sets it, at the release that also clears the valid bits. The bench tests each case at the
+ports (`test=mbist`, `test=resets`), and `make status-crossing` runs the RTL with a
+synchronizer model that takes each changing bit old or new; each test of a mended case was
+seen failing on the RTL of release 1.1 (tb/notes.rst). The synthesis gives 1,226,828 um2 of standard cells
+(67,623 logic cells, 798 ties, 15,464 flops). Route 12 lays it out (runs/route12.rst).
+
 ## Targets and results
 
-Release 1.1 is commit edaff3b, tagged `v1.1`; the commits after it add this run's records and change no file that the build reads. It moves the two SRAM seams from 1 um to 2 um
+Main's RTL differs from release 1.1 in the MBIST status path and the TAP (above). Route 12
+(runs/route12.rst) lays it out: `make gds views routed-image THREADS=12` from a clean
+checkout of 84732fb in 2 h 28 min, ending at +0.103 ns of setup and +0.050 ns of hold on the
+flow's extraction with 0 router markers. The own checks pass on its final database (scan
+shift, gate-level MBIST, four-state, current density 43.2% at worst, SRAM seam). Its
+sign-off was started on that database and had not ended when this was written, so the
+table below is still release 1.1's: route 11, on the RTL before the change.
+
+Release 1.1 is commit edaff3b, tagged `v1.1`. It moves the two SRAM seams from 1 um to 2 um
 (66d925b): the kit's SRAM layout runs its array wells to the outline at the edges that face
 each other, so the seam is the wells' spacing, and NW.b1 asks 1.8 um between wells that
 sign-off's black-box view of the SRAM leaves untied (doc/plan.rst, Floorplan;
@@ -88,10 +106,15 @@ clean checkout at twelve threads: flow 3 h 01.5 min, sign-off 1 h 56 min), and i
 post-route timing is sign-off's own extraction (runs/parasitics.rst; route 11: +0.076 ns in
 the flow, +0.075991 ns in sign-off). Release 1.1 signs off: `make signoff` and `--release` on its database both end SIGNOFF PASS (above). The DRC item of route 3
 to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10 and route 11 pass
-`drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of 81c1e7c with an empty HOME
-(`real 36m59.097s`).
+`drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of 84732fb with an empty HOME
+(`real 25m41.943s`, beside route 12's flow).
 
 Open, each with its reason:
+
+- Route 12, the layout of main's RTL, has no sign-off verdict yet: its run was started on
+  the final database and had not ended when this was written (runs/route12.rst). Until it
+  ends, release 1.1 (route 11) is the last signed-off layout, and it lacks the MBIST and
+  TAP change.
 
 - Setup margin is small: +0.075991 ns at worst, in engine 1's dump unit. The ECO sizes
   cells only, and a round's sizing still judges touched long nets about 6% fast on their
