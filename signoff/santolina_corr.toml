@@ -105,7 +105,7 @@ reason = "FIFO words, read only once the write pointer that covers them has pass
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_request", "u_tap.mbist_reload"]
-reason = "MBIST level and reload flag from tck into clk_core; an Update-IR changes at most one of the two, so they need no common qualifier"
+reason = "MBIST level and reload flag from tck into clk_core; an Update-IR changes at most one of the two, and where jtag_trst_n clears both, the low level cuts the run whichever arrives first, so they need no common qualifier"
 
 [[crossing]]
 scheme = "synchroniser"
