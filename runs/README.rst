@@ -315,10 +315,10 @@ corner in ``func`` unless the row says otherwise.
      - 1,824,125 um2 of cells (sign-off); clock pins pass; no pin over a slew, capacitance or fanout limit
    * - route 12 (route12.rst), the mended MBIST status path and TAP
      - 84732fb, ``make gds views routed-image THREADS=12`` from a clean checkout; sign-off and own checks on its final database
-     - three ECO rounds (868, 40 and 61 changed nets routed), GDS and views in 2 h 28 min; own checks pass; sign-off started, not ended when this row was written
-     - +0.103 (flow's extraction, slow)
+     - three ECO rounds (868, 40 and 61 changed nets routed), GDS and views in 2 h 28 min; full sign-off (``--record``, lock compared) in 1 h 04 min; own checks pass
+     - +0.103364 (sign-off, slow); every endpoint passes
      - 0
-     - +0.050 (flow's extraction)
+     - +0.03795 (shift, fast); every mode passes
      - 0 congested regions at global route
-     - 0 router markers
-     - 68,549 logic cells in the final database
+     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed
+     - 1,826,526 um2 of cells (sign-off); clock pins pass; no pin over a slew, capacitance or fanout limit

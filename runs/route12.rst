@@ -108,13 +108,84 @@ PASS``, ``CURRENT DENSITY PASS: worst 43.2%`` (a 0.44 um Metal1 followpin of VSS
 ``SEAM PASS`` at 2 um (16 ``metal1_pin_Offgrid`` markers of the SRAM's own pins, which the
 check allows).
 
-``signoff run signoff/santolina_corr.toml -j 12 --record`` started at 17:07:34 and had not
-ended when this record was written; by 17:29 it had passed lock, design, size, structure,
-placement, parasitics, electrical, corners, slack, exceptions, constrained, clocks, sdc,
-power, gatesim, routing, ir, mutants and rtl, with drc, lvs and the rest still running.
+``signoff run signoff/santolina_corr.toml -j 12 --record`` ran from 17:07:34 to 18:11:52
+(``real 64m19.670s``; ``lvs`` 1,537 s, ``drc`` 3,852 s with the kit's extra rules), with the
+lock compared (``PASS lock``). It ends:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 246 s
+   PASS  lvs          24 of 24 items passed, 1537 s
+   PASS  drc          3 of 3 items passed, 3852 s
+           note: not counted: 615 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_dropped_samples=0 synth_cells=68452 die_area_um2=7.3116e+06 core_area_um2=3.9834e+06 cell_area_um2=1.8265e+06 wire_length_um=8.103e+06 power_mw=175.39 period_ns=7.272 setup_slack_ns=0.10336 hold_slack_ns=0.03795 timed_endpoints=1.5889e+05 exceptions=15 excepted_endpoints=31982 max_delays_ns=21.812
+   SIGNOFF PASS santolina_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passes. From its report:
+
+- setup at the slow corner +0.103364 ns in ``func`` and ``bist``, engine 1's ``stage4[49]``
+  to ``u_dump.lost_flag[2]``, the path that the flow's extraction also put first; +2.874495
+  ns at the typical corner and +4.3684 ns at the fast one;
+- hold +0.03795 ns at worst, in ``shift`` at the fast corner, from ``u_fifo.read_gray[2]`` to
+  its synchronizer's first stage (``func`` at the fast corner +0.0502 ns);
+- crossings pass on the final netlist in every mode, with the new entries
+  (``u_tap.mbist_request``, ``u_tap.status_toggle``, ``u_tap.status_sent``);
+- electrical 28 of 28 with no pin over a limit; clock-pin slew 119.17 ps at worst at the
+  typical corner (limit 150 ps; route 11: 98.1 ps);
+- ``drc`` with no marker counted, ``lvs`` 24 of 24, the routing check with 0 router markers;
+- 175.39 mW on the peak workload at the typical corner (internal 137.50, switching 37.87,
+  SRAMs 17.39); static IR drop 0.628% on VDD (7.53 mV) and 0.763% on VSS (9.16 mV);
+- 93,649 placed cells, 1,826,526 um2 of cells; 67,625 logic cells against the 90,000 bound;
+- lines 99.1% and branches 98.2%; mutants 28 of 30 (26 of 30 by the design's own bench
+  alone), control 17 of 20; no dropped sample on the peak workload.
+
+runs/signoff.csv is this run's ``--record``. The sign-off ran with the configuration of
+2cc1034; 68c9d23 then completed the written reason of the MBIST level and reload flag's
+crossing entry (reason text only, which the check does not read).
+
+Before and after, sign-off
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 11
+     - route 12
+   * - verdict
+     - PASS, 29 passed
+     - PASS, 29 passed
+   * - setup, hold
+     - +0.075991 ns, +0.050763 ns
+     - +0.103364 ns, +0.03795 ns
+   * - DRC markers; LVS
+     - 0; clean
+     - 0; clean
+   * - power on the peak workload, typical
+     - 175.90 mW
+     - 175.39 mW
+   * - static IR drop at worst
+     - 0.73% (8.78 mV)
+     - 0.76% (9.16 mV)
+   * - cell area, placed cells
+     - 1,824,125 um2, 93,560
+     - 1,826,526 um2, 93,649
+   * - sign-off time (threads)
+     - 1 h 56 min (12)
+     - 1 h 04 min (12, beside the own checks)
+   * - own checks; current density at worst
+     - all pass (27 min); 50.7%
+     - all pass (15 min, beside the sign-off); 43.2%
 
 What was not run
 ----------------
 
 - The flow ran at twelve threads only, as route 11 did.
-- CI ran beside the flow's first half, on the same machine.
+- CI ran beside the flow's first half, and the own checks beside the sign-off, on the same
+  machine.
+- ``signoff run --release`` was not run on this database, and no release tag was made.
+- The flow and the sign-off were two commands, not one ``make signoff``, with the checkout
+  brought from 84732fb to 2cc1034 between them (documents and bench notes only).

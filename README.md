@@ -40,59 +40,42 @@ seen failing on the RTL of release 1.1 (tb/notes.rst). The synthesis gives 1,226
 
 Main's RTL differs from release 1.1 in the MBIST status path and the TAP (above). Route 12
 (runs/route12.rst) lays it out: `make gds views routed-image THREADS=12` from a clean
-checkout of 84732fb in 2 h 28 min, ending at +0.103 ns of setup and +0.050 ns of hold on the
-flow's extraction with 0 router markers. The own checks pass on its final database (scan
-shift, gate-level MBIST, four-state, current density 43.2% at worst, SRAM seam). Its
-sign-off was started on that database and had not ended when this was written, so the
-table below is still release 1.1's: route 11, on the RTL before the change.
-
-Release 1.1 is commit edaff3b, tagged `v1.1`. It moves the two SRAM seams from 1 um to 2 um
-(66d925b): the kit's SRAM layout runs its array wells to the outline at the edges that face
-each other, so the seam is the wells' spacing, and NW.b1 asks 1.8 um between wells that
-sign-off's black-box view of the SRAM leaves untied (doc/plan.rst, Floorplan;
-runs/route10.rst). Route 9's 780 NW.b1 markers were those facing wells, 1.0 um apart. It
-also takes hold delay chains off register trunks in the ECO and repairs hold there with a
-setup margin first (396c26f), which closes the path that failed route 10.
-
-Route 11 (runs/route11.rst) is one `make signoff THREADS=12` from a clean checkout of
-edaff3b, started at 20:19:30 with no stage copied from an earlier build and no other heavy
-job on the machine. The flow took 3 h 01.5 min, its sign-off (lock compared, `--record`)
-1 h 56 min and the own checks 27 min; the whole run took 5 h 25 min (`real 324m54.664s`, exit 0). Its sign-off ends
+checkout of 84732fb in 2 h 28 min, with no stage copied from an earlier build, then
+`signoff run signoff/santolina_corr.toml -j 12 --record` (lock compared) on its final
+database from the same checkout, brought to 2cc1034 (documents and bench notes only), in
+1 h 04 min beside `make -k own-checks` (15 min). The sign-off ends
 
     SIGNOFF PASS santolina_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and every own check passes. `signoff run signoff/santolina_corr.toml --release` was then
-started on the same database from the same checkout, whose runs/signoff.csv the make run's
-`--record` had written, and ended after 61 min with
+and every own check passes. `--release` was not run on route 12, and no release tag marks
+it. Release 1.1 stays commit edaff3b, tagged `v1.1` (route 11, runs/route11.rst: `make
+signoff` and `--release` both SIGNOFF PASS), on the RTL before the change.
 
-    SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-Its `record` check compares the figures with that record (16 of 16 pass). Under `--release`
-sign-off's `drc` leaves the kit's extra rules out for a design of over 10,000 cells (its
-note); the make run's sign-off ran them on the same GDS and counted no marker.
-
-Figures are from the run named in each row; route 9 (1 um seam) and route 10 (58a6f92, the
-first run on the 2 um seam, which failed `slack` by 0.048864 ns) are given where they differ.
+Figures are from route 12 (84732fb) unless the row says otherwise; route 11 is given where
+it differs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, slow corner (func, bist) | 0 ns | passes, +0.075991 ns at worst, engine 1's `u_loop.snapshot_sum[80]` to `u_dump.entry_cancel[2]` (route 10: -0.048864 ns; route 9: +0.060118 ns) | route 11 (edaff3b), sign-off |
-| hold slack, every corner and mode | 0 ns | passes, +0.050763 ns at worst, in shift at the fast corner (route 10: +0.05015 ns) | route 11 (edaff3b), sign-off |
-| electrical | Liberty and SDC limits | passes, 28 of 28, no pin over a limit | route 11 (edaff3b), sign-off |
-| clock-pin slew, typical corner | 150 ps | passes, 98.1 ps at worst (clocks, 24 of 24) | route 11 (edaff3b), sign-off |
-| routing, DRC and LVS | no marker | 0 router markers and the routing check passes; DRC passes with no marker counted (route 9: 780 NW.b1 at the 1 um seams); LVS clean (24 of 24) | route 11 (edaff3b), sign-off |
-| Liberty views against sign-off | equal | slow view setup +0.076 ns (sign-off +0.075991); fast view hold 0.051 ns in func (sign-off's func hold at the fast corner +0.050768 ns; its worst, +0.050763 ns, is in shift, and the views are written in func) | route 11 (edaff3b), `make views` |
-| dropped samples at peak load | 0 | 0 (bench `test=workload`) | route 11 (edaff3b), sign-off |
-| logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,505 | route 11 (edaff3b), sign-off |
-| scan chains | six, balanced | five of 2,558 flops and one of 2,557; the shift simulation of the final netlist passes (43,499 shift cycles) | route 11 (edaff3b), `make scan-shift` |
-| power on the peak workload, typical corner | (for the grid) | 175.90 mW: internal 137.4, switching 38.4, SRAMs 17.4 (sign-off's instance table) | route 11 (edaff3b), sign-off |
-| static IR drop at peak | 1.6% a rail | 0.68% on VDD (8.11 mV), 0.73% on VSS (8.78 mV) | route 11 (edaff3b), sign-off |
-| current density at 1.25 x peak | 70% of the LEF's DC limit | passes: 50.7% on a 0.44 um Metal1 followpin; Metal5 21.7%, vias at most 16.9%; supply pads 24.7 to 38.2 mA | route 11 (edaff3b), `make current-density` on its own IR and power analysis |
-| March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts (three random, all ones), IDCODE 0x15C0C001 | route 11 (edaff3b), `make gl-mbist` |
-| four-state reset simulation | no unknown control output | passes (route 11's synthesized netlist) | route 11 (edaff3b), `make four-state` |
-| SRAM seam, the kit's DRC on the full SRAM layouts | no marker | passes at the 2 um seam (16 `metal1_pin_Offgrid` markers of the SRAM's own pins, as the check allows); the wells need 2.000 um | route 11 (edaff3b), `make sram-seam` |
-| line and branch coverage | 90% each | 99.1%, 98.0% | route 11 (edaff3b), sign-off |
-| mutants caught | 26 of 30 | 28 of 30, 26 of 30 by the design's own bench alone (control 17 of 20) | route 11 (edaff3b), sign-off |
+| setup slack, slow corner (func, bist) | 0 ns | passes, +0.103364 ns at worst, engine 1's `u_loop.stage4[49]` to `u_dump.lost_flag[2]` (route 11: +0.075991 ns) | route 12 (84732fb), sign-off |
+| hold slack, every corner and mode | 0 ns | passes, +0.03795 ns at worst, in shift at the fast corner, `u_fifo.read_gray[2]` to its synchronizer (route 11: +0.050763 ns) | route 12 (84732fb), sign-off |
+| electrical | Liberty and SDC limits | passes, 28 of 28, no pin over a limit | route 12 (84732fb), sign-off |
+| clock-pin slew, typical corner | 150 ps | passes, 119.2 ps at worst (clocks, 24 of 24; route 11: 98.1 ps) | route 12 (84732fb), sign-off |
+| routing, DRC and LVS | no marker | 0 router markers and the routing check passes; DRC passes with no marker counted, the kit's extra rules run; LVS clean (24 of 24) | route 12 (84732fb), sign-off |
+| clock-domain crossings | every crossing listed, with its structure | passes in func, bist and shift, with the MBIST level, reload flag and status handshake entries | route 12 (84732fb), sign-off |
+| Liberty views against sign-off | equal | slow view setup +0.103 ns (sign-off +0.103364); fast view hold 0.050 ns in func (sign-off's func hold at the fast corner +0.0502 ns; its worst, +0.03795 ns, is in shift, and the views are written in func) | route 12 (84732fb), `make views` |
+| dropped samples at peak load | 0 | 0 (bench `test=workload`) | route 12 (84732fb), sign-off |
+| logic cells (size check) | at most 90,000 (1.5 x 60,000) | 67,625 | route 12 (84732fb), sign-off |
+| scan chains | six, balanced | five of 2,559 flops and one of 2,558; the shift simulation of the final netlist passes (43,516 shift cycles) | route 12 (84732fb), `make scan-shift` |
+| power on the peak workload, typical corner | (for the grid) | 175.39 mW: internal 137.5, switching 37.9, SRAMs 17.4 (sign-off's instance table) | route 12 (84732fb), sign-off |
+| static IR drop at peak | 1.6% a rail | 0.63% on VDD (7.53 mV), 0.76% on VSS (9.16 mV) | route 12 (84732fb), sign-off |
+| current density at 1.25 x peak | 70% of the LEF's DC limit | passes: 43.2% on a 0.44 um Metal1 followpin; Metal5 21.7%, vias at most 16.7%; supply pads 24.6 to 38.2 mA (route 11: 50.7%) | route 12 (84732fb), `make current-density` on its own IR and power analysis |
+| March BIST on the final netlist | pass on nine SRAMs | passes, nine SRAMs, four starts (three random, all ones), IDCODE 0x15C0C001 | route 12 (84732fb), `make gl-mbist` |
+| four-state reset simulation | no unknown control output | passes (route 12's synthesized netlist) | route 12 (84732fb), `make four-state` |
+| SRAM seam, the kit's DRC on the full SRAM layouts | no marker | passes at the 2 um seam (16 `metal1_pin_Offgrid` markers of the SRAM's own pins, as the check allows); the wells need 2.000 um | route 12 (84732fb), `make sram-seam` |
+| MBIST status crossing into TCK | every captured word one that existed | passes, 160 iterations of four scenarios with a synchronizer model that takes each changing bit old or new | 84732fb, `make status-crossing` in CI |
+| line and branch coverage | 90% each | 99.1%, 98.2% | route 12 (84732fb), sign-off |
+| mutants caught | 26 of 30 | 28 of 30, 26 of 30 by the design's own bench alone (control 17 of 20) | route 12 (84732fb), sign-off |
+| sign-off of main's layout | SIGNOFF PASS | `SIGNOFF PASS santolina_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, own checks pass; `--release` not run | route 12 (84732fb), flow, then `signoff run --record` on its database |
 | release 1.1 | one `make signoff` from a clean checkout, then `--release` | `make signoff`: `SIGNOFF PASS santolina_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, own checks pass; `--release`: `SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults` | route 11 (edaff3b), `make signoff THREADS=12`, and `signoff run --release` on its database |
 
 ## Status
@@ -104,22 +87,22 @@ gatesim check, on the synthesized and the routed netlists. The flow runs from RT
 routed, sealed and filled GDS with its timing ECO in one `make signoff` (route 11, from a
 clean checkout at twelve threads: flow 3 h 01.5 min, sign-off 1 h 56 min), and its
 post-route timing is sign-off's own extraction (runs/parasitics.rst; route 11: +0.076 ns in
-the flow, +0.075991 ns in sign-off). Release 1.1 signs off: `make signoff` and `--release` on its database both end SIGNOFF PASS (above). The DRC item of route 3
-to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10 and route 11 pass
+the flow, +0.075991 ns in sign-off). Release 1.1 signs off: `make signoff` and `--release` on its database both end SIGNOFF PASS (above). Route 12, main's RTL, signs off
+with SIGNOFF PASS (+0.103364 ns setup, +0.03795 ns hold). The DRC item of route 3
+to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10, route 11 and route 12 pass
 `drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of 84732fb with an empty HOME
 (`real 25m41.943s`, beside route 12's flow).
 
 Open, each with its reason:
 
-- Route 12, the layout of main's RTL, has no sign-off verdict yet: its run was started on
-  the final database and had not ended when this was written (runs/route12.rst). Until it
-  ends, release 1.1 (route 11) is the last signed-off layout, and it lacks the MBIST and
-  TAP change.
-
-- Setup margin is small: +0.075991 ns at worst, in engine 1's dump unit. The ECO sizes
-  cells only, and a round's sizing still judges touched long nets about 6% fast on their
-  global routes (runs/eco9.rst); the third round of route 10 missed by 0.049 ns in the same
-  logic, so a change upstream of the ECO can move this path either way.
+- Route 12 has no `--release` run and no release tag. Its flow and its sign-off were two
+  commands, not one `make signoff`, and the own checks ran beside the sign-off.
+- Setup margin is small: +0.103364 ns at worst in route 12, in engine 1's dump unit (route
+  11: +0.075991 ns). The ECO sizes cells only, and a round's sizing still judges touched
+  long nets about 6% fast on their global routes (runs/eco9.rst); the third round of route
+  10 missed by 0.049 ns in the same logic, so a change upstream of the ECO can move this
+  path either way. Route 12's first round ended at -0.061 ns on route 9's path
+  (`s3_result[36]`, a 0.168 pF wire from the register to its gain buffer).
 - The tree stage's trunk hold cells and far leaf buffers: the fixes written for them in the
   tree and route stages each ended worse at the global route's repair than the flow without
   them (-0.083 and -0.582 ns against -0.068 ns, runs/route10.rst), so both faults are
