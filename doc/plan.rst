@@ -529,26 +529,32 @@ functional operation no front-end path enters a chain and ``scan_out`` stays low
      - route 4
      - route 6
      - route 8
+     - route 12
    * - scan flops, TAP flops kept off the chains
      - 15,347 and 81
      - 15,347 and 81
      - 15,347 and 81
+     - 15,353 and 111
    * - chain lengths
      - five of 2,558 flops and one of 2,557
      - five of 2,558 flops and one of 2,557
      - five of 2,558 flops and one of 2,557
+     - five of 2,559 flops and one of 2,558
    * - hold buffers on scan data pins (``SCD``) after global route
      - 64 (route 3: 2,663)
      - 54
      - 54
+     - 50
    * - shift simulation of the final netlist (``make scan-shift``)
      - SCAN PASS, 43,499 shift cycles
      - SCAN PASS, 43,499 shift cycles
      - SCAN PASS, 43,499 shift cycles
+     - SCAN PASS, 43,516 shift cycles
    * - hold in ``shift`` at sign-off, slow corner
      - -3.16 ns at 14 port endpoints (the chain inputs and the front-end capture flops)
      - -0.132 ns at one endpoint, from ``fe_data[0]`` to the first flop of its chain
      - passes, +0.145 ns (+0.044 ns at the fast corner), after the ECO's delay lines
+     - passes, +0.1678 ns (+0.03795 ns at the fast corner)
 
 The shift hold misses of route 4 come from its clock-tree stage, which repaired shift hold
 with ideal clocks. From 2c63598 on it repairs with propagated clocks (+0.050 ns at that stage
