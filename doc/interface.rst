@@ -335,12 +335,14 @@ captures 0001.
 
 TDI is sampled on the rising edge of ``jtag_tck`` and TDO changes on the falling edge.
 An instruction takes effect on the falling TCK edge in Update-IR, and TCK may stop low
-after it. Loading MBIST starts a run, loading it again starts a new one, and loading any
-other instruction, Test-Logic-Reset or ``jtag_trst_n`` cuts it short. Capture-DR under
-MBIST takes the status, which is also readable as MBIST_STATUS. Each capture shows the
-status of one moment. After TCK has stopped, the first capture may show the status from
-before the stop and the next one the newest, so a tester polls until done. Done and the
-fail bits stay until the next run or ``rst_n``.
+after it. Loading MBIST starts a run, loading it again starts a new one. A load whose
+Update-IR falling edge comes during ``rst_n`` or less than 36.4 ns (five ``clk_core``
+periods) after its rise may start no run. Loading any other instruction, Test-Logic-Reset
+or ``jtag_trst_n`` cuts a run short. Capture-DR under MBIST takes the status, which is also
+readable as MBIST_STATUS. Each capture shows the status of one moment. After TCK has
+stopped, the first capture may show an older status than the newest, and the next one
+shows the newest, so a tester polls until done. Done and the fail bits stay until the next
+run or ``rst_n``.
 
 Resets
 ------
@@ -407,13 +409,14 @@ their minimum lengths, and the gate-level runs start from random register and me
    * - ``rst_n``, alone and with ``jtag_trst_n``, from 20 ns before the MBIST request rises
        to 57 ns after it in 7 ns steps, and 5 us into a run
      - no run starts after the reset, although MBIST stays loaded; MBIST_STATUS reads 0x4;
-       the next load runs and passes. ``A_MEN`` and ``A_BIST_MEN`` are low around every
-       ``A_BIST_EN`` change, through the reset as well
+       the next load after the limit given in JTAG runs and passes. ``A_MEN`` and
+       ``A_BIST_MEN`` are low around every ``A_BIST_EN`` change, through the reset as well
      - ``test=resets``
    * - ``rst_n`` in each TCK cycle of the status transfer before a Capture-DR under MBIST
-     - the data register holds 0 if ``rst_n`` falls 122 ns or more before the capture edge,
-       the status of the run if it falls less than 115 ns before it, and one of the two in
-       between, never a mix; MBIST_STATUS then reads 0x4
+     - the data register holds 0 if ``rst_n`` falls 50.9 ns (seven ``clk_core`` periods) or
+       more before the rising TCK edge two before the capture edge, the status of the run if
+       it falls after that edge, and one of the two in between, never a mix; MBIST_STATUS
+       then reads 0x4
      - ``test=resets``
    * - ``rst_n`` in a checkpoint burst, 11 ``clk_core`` cycles after ``irq`` rises, with all
        four channels of every engine queued

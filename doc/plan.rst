@@ -393,8 +393,7 @@ about 2,600 core cycles.
 The status reaches the TAP as one word. A sender in ``clk_core`` sends the word once it has
 stood unchanged for a cycle and the previous word has been acknowledged, and the TAP loads
 it once the sender's toggle has passed its synchronizer. A capture therefore always shows a
-status that existed, also when ``rst_n`` clears it. After TCK has stopped, the first capture
-may show the word from before the stop and the next one the newest. Samples that arrive while the engines idle are dropped and counted
+status that existed, also when ``rst_n`` clears it. Samples that arrive while the engines idle are dropped and counted
 by the FIFO.
 
 Clocks
@@ -474,7 +473,7 @@ Each domain alone behaves as follows.
 - ``rst_n`` alone leaves the TAP state and instruction unchanged. MBIST_STATUS reads 0x4
   (codes lost alone) until the next run, because the SRAMs keep what a run or the power-up
   left in them and the chip cannot tell a reset from a power-up. A MBIST instruction still loaded starts no run after ``rst_n``
-  until it is loaded again.
+  until it is loaded again after the limit that the interface specification gives under JTAG.
 
 Modes
 -----
