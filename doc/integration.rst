@@ -218,15 +218,21 @@ grid's TopMetal1 and TopMetal2 stripes cross it, with no vias down.
 Known limits
 ------------
 
+Route 12 (runs/route12.rst) lays out the RTL of 84732fb, whose logic main keeps, from a
+clean checkout with ``make gds views routed-image THREADS=12``, and ``signoff run`` with
+``--record`` on its final database ends ``SIGNOFF PASS santolina_corr: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record``; the own checks pass on the same
+database. Setup passes at the slow corner by +0.103364 ns at worst, from engine 1's
+``u_loop.stage4[49]`` to ``u_dump.lost_flag[2]``, so the chip meets 137.5 MHz at the slow
+corner with 103 ps to spare. Hold passes in every mode at every corner (+0.03795 ns at
+worst, in shift at the fast corner, ``u_fifo.read_gray[2]`` to its synchronizer), and
+``drc`` passes with no marker at the 2 um SRAM seams. No ``--release`` run was made on
+route 12's database, and it has no release tag.
+
 Route 11 (runs/route11.rst), the release run of release 1.1 (edaff3b, a clean ``make
-signoff THREADS=12``), signs off: ``SIGNOFF PASS santolina_corr: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record``, and the own checks pass on its database. Setup
-passes at the slow corner by +0.075991 ns at worst, in engine 1's dump unit
-(``u_loop.snapshot_sum[80]`` to ``u_dump.entry_cancel[2]``), so the chip meets 137.5 MHz at
-the slow corner with 76 ps to spare. Hold passes in every mode at every corner (+0.050763 ns
-at worst, in shift at the fast corner), and ``drc`` passes with no marker at the 2 um SRAM
-seams. The sign-off's ``--release`` run on the same database ends ``SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults``
-(runs/route11.rst).
+signoff THREADS=12``), signs off with setup +0.075991 ns and hold +0.050763 ns, and the
+sign-off's ``--release`` run on the same database ends ``SIGNOFF PASS santolina_corr: 30
+passed; not applicable: frozen, rebuilt, levels, faults``.
 
 Route 10 (runs/route10.rst), the first run of the 2 um seam (58a6f92), failed ``slack`` by
 0.048864 ns at one endpoint in the same logic, through a hold delay cell on a register's

@@ -34,7 +34,8 @@ module host_spi (
   logic [15:0]  header;
 
   // the select synchronizer and its edge flop have no reset and keep sampling in reset,
-  // so that a frame begun in reset is ignored and one that starts as rst_n rises is served
+  // so that a frame begun in reset is ignored; one whose select falls within 21.8 ns of the
+  // rise of rst_n is served or ignored, and one that falls later is served
   synchronizer #(
     .WIDTH       (1),
     .RESET_VALUE (1'b1)
