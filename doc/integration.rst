@@ -163,9 +163,10 @@ in operation, where gates at both ends of every chain hold ``scan_out`` low.
        with done, running and one fail bit per SRAM (interface specification, JTAG)
 
 No test patterns are delivered with the design. The chains were checked by a shift
-simulation of route 6's, route 8's, route 9's and route 11's final netlists (``make scan-shift``, 43,499 shift cycles through all
-six chains), and the MBIST through the TAP by a simulation of the same netlists
-(``make gl-mbist``, done with no fail from four start states).
+simulation of route 6's, route 8's, route 9's, route 11's and route 12's final netlists
+(``make scan-shift``; route 11: 43,499 shift cycles through all six chains, route 12:
+43,516), and the MBIST through the TAP by a simulation of the same netlists (``make
+gl-mbist``, done with no fail from four start states).
 
 Supplies
 --------
