@@ -227,8 +227,9 @@ database. Setup passes at the slow corner by +0.103364 ns at worst, from engine 
 ``u_loop.stage4[49]`` to ``u_dump.lost_flag[2]``, so the chip meets 137.5 MHz at the slow
 corner with 103 ps to spare. Hold passes in every mode at every corner (+0.03795 ns at
 worst, in shift at the fast corner, ``u_fifo.read_gray[2]`` to its synchronizer), and
-``drc`` passes with no marker at the 2 um SRAM seams. No ``--release`` run was made on
-route 12's database, and it has no release tag.
+``drc`` passes with no marker at the 2 um SRAM seams. The sign-off's ``--release`` run
+on the same database ends ``SIGNOFF PASS santolina_corr: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``. Route 12 has no release tag.
 
 Route 11 (runs/route11.rst), the release run of release 1.1 (edaff3b, a clean ``make
 signoff THREADS=12``), signs off with setup +0.075991 ns and hold +0.050763 ns, and the

@@ -315,10 +315,10 @@ corner in ``func`` unless the row says otherwise.
      - 1,824,125 um2 of cells (sign-off); clock pins pass; no pin over a slew, capacitance or fanout limit
    * - route 12 (route12.rst), the mended MBIST status path and TAP
      - 84732fb, ``make gds views routed-image THREADS=12`` from a clean checkout; sign-off and own checks on its final database
-     - three ECO rounds (868, 40 and 61 changed nets routed), GDS and views in 2 h 28 min; full sign-off (``--record``, lock compared) in 1 h 04 min; own checks pass
+     - three ECO rounds (868, 40 and 61 changed nets routed), GDS and views in 2 h 28 min; full sign-off (``--record``, lock compared) in 1 h 04 min; own checks pass; then ``--release`` from 0b72448
      - +0.103364 (sign-off, slow); every endpoint passes
      - 0
      - +0.03795 (shift, fast); every mode passes
      - 0 congested regions at global route
-     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed
+     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed; ``--release``: SIGNOFF PASS santolina_corr: 30 passed
      - 1,826,526 um2 of cells (sign-off); clock pins pass; no pin over a slew, capacitance or fanout limit

@@ -146,6 +146,36 @@ runs/signoff.csv is this run's ``--record``. The sign-off ran with the configura
 2cc1034; 68c9d23 then completed the written reason of the MBIST level and reload flag's
 crossing entry (reason text only, which the check does not read).
 
+The release bars
+----------------
+
+``signoff run signoff/santolina_corr.toml --release -j 8`` ran on the same final database
+from a clean clone of 0b72448 (``build`` a link to the route's build folder), whose changes
+after 84732fb are documents, records, one crossing reason's text and one comment in
+rtl/host_spi.sv, with the lock compared. It started at 19:26:41 and ran for ``real
+24m21.774s``, beside CI on another clone for its first 18 minutes. It ends:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1315 s
+   PASS  drc          3 of 3 items passed, 1368 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          24 of 24 items passed, 1453 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_dropped_samples=0 synth_cells=68452 die_area_um2=7.3116e+06 core_area_um2=3.9834e+06 cell_area_um2=1.8265e+06 wire_length_um=8.103e+06 power_mw=175.39 period_ns=7.272 setup_slack_ns=0.10336 hold_slack_ns=0.03795 timed_endpoints=1.5889e+05 exceptions=15 excepted_endpoints=31982 max_delays_ns=21.812
+   SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passes, and ``record`` passes 16 of 16 against runs/signoff.csv, which the
+``--record`` run above wrote on the same database; the figures equal that run's. Coverage
+by the design's own bench alone, which binds at a release, is 99.1% of lines and 98.2% of
+branches, and the mutants check catches 26 of 30 (control 17 of 20). ``equiv`` and ``rtl`` ran
+on the RTL of 0b72448, with the changed comment, and pass. The kit's extra
+DRC rules were left out by sign-off at this release run (its note above); the ``--record``
+run ran them and counted no marker.
+
 Before and after, sign-off
 --------------------------
 
@@ -158,6 +188,9 @@ Before and after, sign-off
    * - verdict
      - PASS, 29 passed
      - PASS, 29 passed
+   * - ``--release`` verdict
+     - PASS, 30 passed (61 min)
+     - PASS, 30 passed (24 min, eight jobs)
    * - setup, hold
      - +0.075991 ns, +0.050763 ns
      - +0.103364 ns, +0.03795 ns
@@ -186,6 +219,7 @@ What was not run
 - The flow ran at twelve threads only, as route 11 did.
 - CI ran beside the flow's first half, and the own checks beside the sign-off, on the same
   machine.
-- ``signoff run --release`` was not run on this database, and no release tag was made.
-- The flow and the sign-off were two commands, not one ``make signoff``, with the checkout
-  brought from 84732fb to 2cc1034 between them (documents and bench notes only).
+- No release tag was made.
+- The flow, the sign-off and the release bars were three commands, not one ``make
+  signoff``, with the checkout brought from 84732fb to 2cc1034 for the sign-off and to
+  0b72448 for the release bars (documents, records, reason text and one RTL comment).
