@@ -1438,6 +1438,20 @@ module santolina_corr_tb;
     expect_equal("MBIST_STATUS of a run loaded again", value, 64'h5);
   endtask
 
+  // MBIST loaded from Run-Test/Idle, then jtag_trst_n low for 60 ns from a time after the falling
+  // TCK edge in Update-IR
+  task automatic cut_mbist_load(input real cut);
+    logic tdo;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_scan_to_update(IR_MBIST);
+    @(negedge jtag_tck);
+    jtag_tms = 1'b0;
+    #(cut);
+    jtag_trst_n = 1'b0;
+    #60.0;
+    jtag_trst_n = 1'b1;
+  endtask
+
   // A run cut by jtag_trst_n 40 to 100 ns after the falling TCK edge in Update-IR stops in the
   // drain, before it reaches the SRAMs, so codes and checkpoint slots are kept and neither
   // codes lost nor a valid-bit clear may follow. A cut from 150 ns on has reached them and
@@ -1445,7 +1459,6 @@ module santolina_corr_tb;
   task automatic mbist_cut_in_drain();
     logic [63:0] value;
     logic [63:0] kept [ENGINES][2];
-    logic tdo;
     reset_chip(200.0);
     configure_alike();
     repeat (320) @(posedge fe_clk);
@@ -1459,14 +1472,7 @@ module santolina_corr_tb;
     for (int attempt = 0; attempt < 2; attempt++) begin
       real cut;
       cut = attempt == 0 ? 40.0 : 150.0;
-      tap_step(1'b0, 1'b0, tdo);
-      tap_scan_to_update(IR_MBIST);
-      @(negedge jtag_tck);
-      jtag_tms = 1'b0;
-      #(cut);
-      jtag_trst_n = 1'b0;
-      #60.0;
-      jtag_trst_n = 1'b1;
+      cut_mbist_load(cut);
       repeat (4000) @(posedge clk_core);
       read_mbist_status(value);
       expect_equal($sformatf("MBIST_STATUS after jtag_trst_n %0.0f ns after the falling edge in Update-IR", cut), value,
@@ -1642,11 +1648,20 @@ module santolina_corr_tb;
     for (int segment = 4; segment < 8; segment++)
       configure_segment(segment);
     clear_codes_lost();
+
+    // The same cut in the drain as in mbist_cut_in_drain, with fe_clk stopped, while all four
+    // channels are inside their integrations. The code window cannot be read, so the dumps that
+    // span the cut stand for the codes: the model computed them from the codes as loaded.
+    fe_clock_stopped = 1'b1;
+    repeat (300) @(posedge clk_core);
+    cut_mbist_load(40.0);
+    repeat (100) @(posedge clk_core);
+    fe_clock_stopped = 1'b0;
     service_until(1, 700.0);
     reg_read(FAULT_SUMMARY_ADDRESS, value);
     expect_equal("FAULT_SUMMARY at the end", value, 64'h0);
 
-    // fe_clk stands from here on, so edge_time no longer holds
+    // fe_clk has stopped since the codes were reloaded, so edge_time no longer holds
     mbist_cut_in_drain();
     mbist_then_core_reset();
     mbist_tck_stopped();
