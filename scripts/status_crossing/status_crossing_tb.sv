@@ -371,6 +371,98 @@ module status_crossing_tb;
     sram_fault::armed = 1'b0;
   endtask
 
+  // Waits for a change of the sender's toggle or of the TAP's taken flag, at most a run's
+  // length. RTL before the handshake has neither, so the wait is then for the core's word.
+  bit handshake_changed;
+
+  task automatic wait_handshake(input bit taken);
+    handshake_changed = 1'b0;
+    fork
+      begin
+`ifdef STATUS_HANDSHAKE
+        if (taken)
+          @(dut.u_tap.status_taken);
+        else
+          @(dut.u_tap.status_toggle);
+`else
+        @(dut.u_regs.mbist_status);
+`endif
+        handshake_changed = 1'b1;
+      end
+      #(RUN_LIMIT_NS);
+    join_any
+    disable fork;
+  endtask
+
+  int cuts_before_take = 0;
+  int cuts_before_acknowledge = 0;
+  int cuts_elsewhere = 0;
+
+  task automatic count_cut();
+`ifdef STATUS_HANDSHAKE
+    if (dut.u_tap.status_toggle != dut.u_tap.status_taken)
+      cuts_before_take++;
+    else if (dut.u_tap.status_taken_synced != dut.u_tap.status_taken)
+      cuts_before_acknowledge++;
+    else
+`endif
+      cuts_elsewhere++;
+  endtask
+
+  // jtag_trst_n during a run, after the sender's toggle for one of the run's first words and
+  // before the TAP takes it, or after the take, up to two clk_core cycles later, while the
+  // acknowledgement crosses back. The run stops, and MBIST is loaded again and polled.
+  task automatic reset_tap_in_handshake();
+    realtime loaded_at;
+    logic tdo;
+    int words;
+    bit after_take;
+    scenario = "jtag_trst_n in the status handshake";
+    reset_both();
+    if (random_below(2) == 0)
+      arm_stuck_cell(random_below(9), random_below(256), random_below(64), random_below(2));
+    words = sram_fault::armed ? 1 + random_below(2) : 1;
+`ifdef STATUS_HANDSHAKE
+    after_take = random_below(2);
+`else
+    after_take = 1'b0;
+`endif
+
+    // the watch starts before the load, because the first word may be sent before it returns
+    fork
+      load_instruction(IR_MBIST);
+      begin
+        handshake_changed = 1'b1;
+        for (int word = 0; word < words && handshake_changed; word++)
+          wait_handshake(1'b0);
+        if (handshake_changed && after_take)
+          wait_handshake(1'b1);
+        if (!handshake_changed)
+          error("no status word sent during the run");
+        if (after_take) begin
+          #(random_ns(0.0, 4.0 * CORE_HALF_NS));
+        end else begin
+          repeat (random_below(3))
+            @(posedge jtag_tck);
+          #(random_ns(0.0, 20.0));
+        end
+        jtag_trst_n = 1'b0;
+        count_cut();
+        #(random_ns(50.0, 200.0));
+        jtag_trst_n = 1'b1;
+        restart_history();
+      end
+    join
+
+    // a TCK edge within the recovery time may be lost, so two steps reach Run-Test/Idle
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    loaded_at = $realtime;
+    load_instruction(IR_MBIST);
+    poll_run(loaded_at);
+    sram_fault::armed = 1'b0;
+  endtask
+
   initial begin
     #(real'(iterations) * 150000.0);
     error("watchdog");
@@ -381,14 +473,17 @@ module status_crossing_tb;
   initial begin
     #1.0;
     for (int iteration = 0; iteration < iterations; iteration++)
-      case (iteration % 4)
+      case (iteration % 5)
         0: failing_then_new_run();
         1: reset_near_capture();
         2: fail_at_end();
-        default: run_with_tck_held();
+        3: run_with_tck_held();
+        default: reset_tap_in_handshake();
       endcase
 
     $display("%0d captures checked, %0d within 300 ns of a change of the core's word", captures, near_change);
+    $display("jtag_trst_n fell %0d times between toggle and take, %0d between take and acknowledgement, %0d elsewhere",
+             cuts_before_take, cuts_before_acknowledge, cuts_elsewhere);
 `ifdef STATUS_HANDSHAKE
     $display("%0d loads of the sent word checked", loads);
 `else
