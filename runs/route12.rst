@@ -176,6 +176,16 @@ on the RTL of 0b72448, with the changed comment, and pass. The kit's extra
 DRC rules were left out by sign-off at this release run (its note above); the ``--record``
 run ran them and counted no marker.
 
+The bench after the layout
+-------------------------
+
+f1d91df adds a test to ``test=mbist`` (codes kept by a run cut in the drain, tb/notes.rst)
+and a scenario to ``make status-crossing``, and changes nothing else. ``signoff run
+signoff/santolina_corr.toml --only gatesim,bench -j 3`` on route 12's database, from a clean
+clone of f1d91df, ends ``PASS bench 16 of 16`` and ``PASS gatesim 22 of 22 items passed,
+702 s``, so the new test passes on the synthesized and the routed netlists as well. Coverage
+and mutants with that bench were run by CI only.
+
 Before and after, sign-off
 --------------------------
 
