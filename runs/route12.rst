@@ -177,7 +177,7 @@ DRC rules were left out by sign-off at this release run (its note above); the ``
 run ran them and counted no marker.
 
 The bench after the layout
--------------------------
+--------------------------
 
 f1d91df adds a test to ``test=mbist`` (codes kept by a run cut in the drain, tb/notes.rst)
 and a scenario to ``make status-crossing``, and changes nothing else. ``signoff run
