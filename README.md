@@ -94,8 +94,8 @@ the flow, +0.075991 ns in sign-off). Release 1.1 signs off: `make signoff` and `
 with SIGNOFF PASS (+0.103364 ns setup, +0.03795 ns hold), and its `--release` run ends
 SIGNOFF PASS with 30 passed. The DRC item of route 3
 to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10, route 11 and route 12 pass
-`drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of 0b72448 with an empty HOME
-(`real 19m8.821s`, beside route 12's `--release` run).
+`drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of f728cc8 with an empty HOME
+(`real 20m22.222s`, beside a flow run).
 
 Open, each with its reason:
 
