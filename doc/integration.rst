@@ -229,7 +229,9 @@ corner with 103 ps to spare. Hold passes in every mode at every corner (+0.03795
 worst, in shift at the fast corner, ``u_fifo.read_gray[2]`` to its synchronizer), and
 ``drc`` passes with no marker at the 2 um SRAM seams. The sign-off's ``--release`` run
 on the same database ends ``SIGNOFF PASS santolina_corr: 30 passed; not applicable:
-frozen, rebuilt, levels, faults``. Route 12 has no release tag.
+frozen, rebuilt, levels, faults``. Route 13 (runs/route13.rst), the release run of release
+1.2 (ee2ba2d, a clean ``make signoff THREADS=12``), rebuilds the same layout and passes the
+sign-off, the own checks and the ``--release`` run with the same figures.
 
 Route 11 (runs/route11.rst), the release run of release 1.1 (edaff3b, a clean ``make
 signoff THREADS=12``), signs off with setup +0.075991 ns and hold +0.050763 ns, and the

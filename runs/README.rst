@@ -322,3 +322,12 @@ corner in ``func`` unless the row says otherwise.
      - 0 congested regions at global route
      - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed; ``--release``: SIGNOFF PASS santolina_corr: 30 passed
      - 1,826,526 um2 of cells (sign-off); clock pins pass; no pin over a slew, capacitance or fanout limit
+   * - route 13 (route13.rst), release run of release 1.2
+     - ee2ba2d (route 12's design), ``make signoff THREADS=12`` from a clean checkout
+     - every stage as route 12's, final DEF byte for byte the same; GDS and views in 2 h 03 min; full sign-off (``--record``, lock compared) in 68 min; own checks; then ``--release``
+     - +0.103364 (sign-off, slow); every endpoint passes
+     - 0
+     - +0.03795 (shift, fast); every mode passes
+     - 0 congested regions at global route
+     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed; ``--release``: SIGNOFF PASS santolina_corr: 30 passed
+     - 1,826,526 um2 of cells (sign-off)

@@ -50,8 +50,14 @@ database from the same checkout, brought to 2cc1034 (documents and bench notes o
 and every own check passes. `signoff run signoff/santolina_corr.toml --release -j 8` on the
 same database, from a clean clone of 0b72448 (documents, records and one RTL comment after
 84732fb), ends `SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` in 24 min (runs/route12.rst, The release bars). No release tag marks
-route 12. Release 1.1 stays commit edaff3b, tagged `v1.1` (route 11, runs/route11.rst: `make
+levels, faults` in 24 min (runs/route12.rst, The release bars).
+
+Release 1.2 is commit ee2ba2d, tagged `v1.2`, whose design is route 12's. Route 13
+(runs/route13.rst), its release run, is one `make signoff THREADS=12` from a clean clone in
+3 h 27 min: the flow rebuilds route 12's final DEF byte for byte, the sign-off ends SIGNOFF
+PASS with 29 passed and the same figures, every own check passes, and `--release` on its
+database then ends `SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`. Release 1.1 is commit edaff3b (route 11, runs/route11.rst: `make
 signoff` and `--release` both SIGNOFF PASS), on the RTL before the change.
 
 Figures are from route 12 (84732fb) unless the row says otherwise; route 11 is given where
@@ -92,15 +98,14 @@ clean checkout at twelve threads: flow 3 h 01.5 min, sign-off 1 h 56 min), and i
 post-route timing is sign-off's own extraction (runs/parasitics.rst; route 11: +0.076 ns in
 the flow, +0.075991 ns in sign-off). Release 1.1 signs off: `make signoff` and `--release` on its database both end SIGNOFF PASS (above). Route 12, main's RTL, signs off
 with SIGNOFF PASS (+0.103364 ns setup, +0.03795 ns hold), and its `--release` run ends
-SIGNOFF PASS with 30 passed. The DRC item of route 3
+SIGNOFF PASS with 30 passed. Release 1.2 (route 13) repeats it in one `make signoff` from a
+clean checkout, and its `--release` run passes too. The DRC item of route 3
 to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10, route 11 and route 12 pass
 `drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of f728cc8 with an empty HOME
 (`real 20m22.222s`, beside a flow run).
 
 Open, each with its reason:
 
-- Route 12 has no release tag. Its flow, its sign-off and its `--release` run were three
-  commands, not one `make signoff`, and the own checks ran beside the sign-off.
 - Setup margin is small: +0.103364 ns at worst in route 12, in engine 1's dump unit (route
   11: +0.075991 ns). The ECO sizes cells only, and a round's sizing still judges touched
   long nets about 6% fast on their global routes (runs/eco9.rst); the third round of route
