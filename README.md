@@ -93,8 +93,9 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the design review
 (doc/design_review.rst), the integration notes (doc/integration.rst), the full RTL at three
 engines, the reference model and the bench, which passes on the RTL and, under sign-off's
 gatesim check, on the synthesized and the routed netlists. The flow runs from RTL to a
-routed, sealed and filled GDS with its timing ECO in one `make signoff` (route 11, from a
-clean checkout at twelve threads: flow 3 h 01.5 min, sign-off 1 h 56 min), and its
+routed, sealed and filled GDS with its timing ECO in one `make signoff` (route 13, from a
+clean checkout at twelve threads: flow 2 h 03 min, sign-off 68 min, own checks 15 min; route
+11: flow 3 h 01.5 min, sign-off 1 h 56 min), and its
 post-route timing is sign-off's own extraction (runs/parasitics.rst; route 11: +0.076 ns in
 the flow, +0.075991 ns in sign-off). Release 1.1 signs off: `make signoff` and `--release` on its database both end SIGNOFF PASS (above). Route 12, main's RTL, signs off
 with SIGNOFF PASS (+0.103364 ns setup, +0.03795 ns hold), and its `--release` run ends
@@ -134,7 +135,7 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `make route gds views` | clock tree, global and detailed route with antenna repair, the sealed and filled GDS, and the hand-off views (netlist, LEF, SPEF and Liberty for each corner, SDC for each mode, pinout and bonding list) |
 | `make eco` | timing repair on the routed database in three rounds (eco.odb, eco2.odb on it, and eco3.odb on that at a setup margin of 0.2 ns), each on its input's extraction made in a session of its own, with the nets that its timing repairs change judged on their global routes, each routing only the nets it changed (`ECO_REROUTE=all` routes every net again); the third round's output is the final database |
 | `make signoff` | the release: every result from committed files, `signoff run` and the project's own checks |
-| `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (1 h 56 min at twelve threads in route 11, drc the longest); with `--release`, the release bars, which compare the figures with runs/signoff.csv |
+| `signoff run signoff/santolina_corr.toml` | the sign-off, on build/santolina_corr/final.odb and final.gds (68 min at twelve threads in route 13, drc the longest; 1 h 56 min in route 11); with `--release`, the release bars, which compare the figures with runs/signoff.csv |
 | `make scan-shift gl-mbist four-state current-density sram-seam` | the project's own checks: a shift through all six chains and the March BIST through JTAG on the final netlist, a four-state reset simulation, current density from sign-off's IR and power analyses, and the SRAM seam (the wells' reach and the kit's DRC on two full SRAM layouts at the floorplan's seam) |
 | `python3 model/generate_cases.py` | regenerates the bench's cases in tests/cases from the reference model |
 
