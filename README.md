@@ -102,8 +102,8 @@ with SIGNOFF PASS (+0.103364 ns setup, +0.03795 ns hold), and its `--release` ru
 SIGNOFF PASS with 30 passed. Release 1.2 (route 13) repeats it in one `make signoff` from a
 clean checkout, and its `--release` run passes too. The DRC item of route 3
 to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10, route 11 and route 12 pass
-`drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of f728cc8 with an empty HOME
-(`real 20m22.222s`, beside a flow run).
+`drc` with no marker, and signoff/pending is gone since 58a6f92. `.ci/run` passes on a clean clone of 720e9a1 with an empty HOME
+(`real 19m30.402s`, nothing else heavy beside it).
 
 Open, each with its reason:
 
