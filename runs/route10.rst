@@ -398,4 +398,4 @@ What was not run
 - A second clean ``make signoff`` with the failing path burned down at its cause: the ECO
   change above was only run as a third round on route 10's second-round database.
 - Runs B and C at twelve threads (they ran at four and three beside run A and each other).
-- No ``v1.1`` tag: no database of this commit has signed off.
+- No release was named at this commit: no database of it has signed off.

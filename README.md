@@ -52,7 +52,7 @@ same database, from a clean clone of 0b72448 (documents, records and one RTL com
 84732fb), ends `SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen, rebuilt,
 levels, faults` in 24 min (runs/route12.rst, The release bars).
 
-Release 1.2 is commit ee2ba2d, tagged `v1.2`, whose design is route 12's. Route 13
+Release 1.2 is commit ee2ba2d, whose design is route 12's. Route 13
 (runs/route13.rst), its release run, is one `make signoff THREADS=12` from a clean clone in
 3 h 27 min: the flow rebuilds route 12's final DEF byte for byte, the sign-off ends SIGNOFF
 PASS with 29 passed and the same figures, every own check passes, and `--release` on its
