@@ -96,7 +96,11 @@ module santolina_corr_tb;
       finish_run();
   endtask
 
+  int restored_checked = 0;
+
   task automatic finish_run();
+    if (restored_checked > 0)
+      $display("bench: %0d restored dumps held to the channel's sums from their restore targets", restored_checked);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -701,6 +705,166 @@ module santolina_corr_tb;
     checkpoints_checked++;
   endtask
 
+  // The dump after a restore covers the samples from the restore target T on, and from T the
+  // channel takes every sample as the uninterrupted channel would, with the early, prompt and
+  // late chips of its restored position (Santolina-CORR design plan, Pipeline, Restore). T is
+  // not known at the ports, so the restored accumulators must equal the uninterrupted
+  // channel's sums over the samples from some T inside the dump's interval. The channel is
+  // traced here from its configuration, sample by sample as the reference model steps it, and
+  // the trace's sums over the whole interval are held to the model's.
+  localparam int SAMPLE_VALUE [4] = '{1, 3, -1, -3};
+  localparam int COSINE [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
+  localparam int SINE [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
+
+  task automatic check_restored(input int channel, input int segment, input int dump, input int candidate,
+                                input logic [56:0] payload [6], input string where);
+    logic [63:0] config_value;
+    logic [27:0] carrier_rate;
+    logic [27:0] code_rate;
+    logic [27:0] host_carrier_rate;
+    logic [27:0] host_code_rate;
+    logic [27:0] carrier_phase;
+    logic [27:0] code_phase;
+    logic [28:0] total;
+    logic [7:0] sample;
+    logic [3:0] nibble;
+    logic [63:0] word;
+    int length;
+    int periods_per_integration;
+    int halfchip;
+    int periods;
+    int band;
+    int engine;
+    int select;
+    int change_dump;
+    int ends;
+    int first_offset;
+    int last_offset;
+    int stream_index;
+    int chip_index;
+    int i_value;
+    int q_value;
+    int baseband_i;
+    int baseband_q;
+    int sign;
+    int hit_count;
+    int matched_offset;
+    bit early;
+    bit prompt;
+    bit late;
+    bit tap [3];
+    bit equal;
+    int parts [];
+    int sums [6];
+    logic [39:0] whole [3];
+
+    if (dump < 1) begin
+      fail($sformatf("%s: a restored dump before the channel's first checkpoint", where));
+      return;
+    end
+    config_value = segment_field(segment, 4);
+    length = int'(config_value[11:0]) + 1;
+    periods_per_integration = int'(config_value[19:12]) + 1;
+    halfchip = int'(config_value[32:20]);
+    band = int'(config_value[33]);
+    select = int'(config_value[34]);
+    engine = channel / 4;
+    host_carrier_rate = 28'(segment_field(segment, 2));
+    host_code_rate = 28'(segment_field(segment, 3));
+    change_dump = int'(segment_field(segment, 8));
+    carrier_rate = host_carrier_rate;
+    code_rate = host_code_rate;
+    carrier_phase = '0;
+    code_phase = '0;
+    periods = 0;
+    early = 1'b0;
+    prompt = 1'b0;
+    late = 1'b0;
+    ends = 0;
+    first_offset = int'(case_words[dump_entry(segment, dump - 1)]);
+    last_offset = int'(case_words[dump_entry(segment, dump)]);
+    parts = new[6 * (last_offset - first_offset)];
+
+    for (int offset = 0; offset < last_offset; offset++) begin
+      carrier_phase = carrier_phase + carrier_rate;
+      stream_index = stream_offset + start_sample[channel] + offset;
+      sample = sample_at(stream_index);
+      nibble = band ? sample[7:4] : sample[3:0];
+      i_value = SAMPLE_VALUE[nibble[1:0]];
+      q_value = SAMPLE_VALUE[nibble[3:2]];
+      baseband_i = i_value * COSINE[carrier_phase[27:25]] + q_value * SINE[carrier_phase[27:25]];
+      baseband_q = q_value * COSINE[carrier_phase[27:25]] - i_value * SINE[carrier_phase[27:25]];
+      total = {1'b0, code_phase} + {1'b0, code_rate};
+      code_phase = total[27:0];
+      if (total[28]) begin
+        halfchip++;
+        if (halfchip == 2 * length) begin
+          halfchip = 0;
+          periods++;
+        end
+        late = prompt;
+        prompt = early;
+      end
+      chip_index = halfchip >> 1;
+      word = code_word(engine, select, 64 * (channel % 4) + (chip_index >> 6));
+      early = word[chip_index & 63];
+      tap[0] = early;
+      tap[1] = prompt;
+      tap[2] = late;
+      if (offset >= first_offset)
+        for (int index = 0; index < 3; index++) begin
+          sign = tap[index] ? -1 : 1;
+          parts[6 * (offset - first_offset) + 2 * index] = sign * baseband_i;
+          parts[6 * (offset - first_offset) + 2 * index + 1] = sign * baseband_q;
+        end
+      if (periods == periods_per_integration) begin
+        periods = 0;
+        ends++;
+        carrier_rate = host_carrier_rate;
+        code_rate = host_code_rate;
+        if (ends == change_dump) begin
+          host_carrier_rate = 28'(segment_field(segment, 9));
+          host_code_rate = 28'(segment_field(segment, 10));
+        end
+      end
+    end
+    if (ends != dump + 1) begin
+      fail($sformatf("%s: the bench's trace ends %0d integrations where the model ends %0d", where, ends, dump + 1));
+      return;
+    end
+
+    // sums from each possible T to the end of the dump, latest T first
+    for (int index = 0; index < 6; index++)
+      sums[index] = 0;
+    hit_count = 0;
+    matched_offset = -1;
+    for (int offset = last_offset - 1; offset >= first_offset; offset--) begin
+      for (int index = 0; index < 6; index++)
+        sums[index] += parts[6 * (offset - first_offset) + index];
+      equal = 1'b1;
+      for (int index = 0; index < 3; index++)
+        if (payload[index][39:0] !== {20'(sums[2 * index + 1]), 20'(sums[2 * index])})
+          equal = 1'b0;
+      if (equal) begin
+        hit_count++;
+        matched_offset = offset;
+      end
+    end
+    for (int index = 0; index < 3; index++)
+      whole[index] = {20'(sums[2 * index + 1]), 20'(sums[2 * index])};
+    for (int index = 0; index < 3; index++)
+      if (whole[index] !== candidate_word(segment, dump, candidate, index)[39:0])
+        fail($sformatf("%s: the bench's trace gives word %0d %010h over the whole dump, the model %010h", where,
+                       index, whole[index], candidate_word(segment, dump, candidate, index)[39:0]));
+    if (hit_count == 0)
+      fail($sformatf("%s: restored accumulators %010h %010h %010h equal the channel's sums from no sample of the dump",
+                     where, payload[0][39:0], payload[1][39:0], payload[2][39:0]));
+    else if (verbose)
+      $display("bench: %s restored from sample %0d of %0d to %0d (%0d matching targets)", where, matched_offset,
+               first_offset, last_offset, hit_count);
+    restored_checked++;
+  endtask
+
   task automatic check_payloads(input int channel, input int segment, input int dump, input int candidate,
                                 input logic [56:0] payload [6], input string where);
     logic [63:0] expected;
@@ -719,6 +883,8 @@ module santolina_corr_tb;
       if ({7'b0, payload[word]} !== expected)
         fail($sformatf("%s word %0d: expected %015h, seen %015h", where, word, expected[56:0], payload[word]));
     end
+    if (restore_pending[channel])
+      check_restored(channel, segment, dump, candidate, payload, where);
 
     // phases, rates, sample count and sequence
     for (int word = 3; word < 5; word++)
