@@ -21,7 +21,7 @@ export OUT_DIR = $(BUILD)
 COMMON  := $(FLOW_DIR)/Makefile.inc $(FLOW_DIR)/scripts/common.tcl $(FLOW_DIR)/scripts/rc.tcl
 SDC     := $(wildcard $(FLOW_DIR)/sdc/*.sdc)
 
-.PHONY: all flow synth floorplan scan pdn place report image check-floorplan early clean cts grt route eco gds views routed-image signoff
+.PHONY: all flow synth floorplan scan pdn place report image check-floorplan early clean cts diodes grt route eco gds views routed-image signoff
 .DELETE_ON_ERROR:
 
 all: flow gds views
@@ -83,8 +83,13 @@ $(BUILD)/cts_func.odb: $(BUILD)/placed.odb $(BUILD)/sram_fast.lib $(COMMON) $(FL
 $(BUILD)/cts.odb: $(BUILD)/cts_func.odb $(COMMON) $(FLOW_DIR)/scripts/cts_shift.tcl $(SDC)
 	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/cts_shift.log $(FLOW_DIR)/scripts/cts_shift.tcl
 
+# antenna diodes at the SRAMs' and the pad cells' pins (diodes.tcl)
+diodes: $(BUILD)/diodes.odb
+$(BUILD)/diodes.odb: $(BUILD)/cts.odb $(COMMON) $(FLOW_DIR)/scripts/diodes.tcl $(SDC)
+	$(OPENROAD) -threads $(THREADS) -log $(BUILD)/diodes.log $(FLOW_DIR)/scripts/diodes.tcl
+
 grt: $(BUILD)/grt.odb
-$(BUILD)/grt.odb: $(BUILD)/cts.odb $(COMMON) $(FLOW_DIR)/scripts/grt.tcl $(SDC)
+$(BUILD)/grt.odb: $(BUILD)/diodes.odb $(COMMON) $(FLOW_DIR)/scripts/grt.tcl $(SDC)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -log $(BUILD)/grt.log $(FLOW_DIR)/scripts/grt.tcl
 
 route: $(BUILD)/routed.odb

@@ -772,6 +772,32 @@ to Metal5, which would otherwise serve as a detour round the walls across the pa
 it again afterwards. Route 4 had this, but no wall buffers. The next run is the first with
 them.
 
+Pin diodes
+----------
+
+The SRAMs and the pad cells are read by the router and by OpenROAD's antenna check only
+through their LEF abstracts. The check sees neither the metal nor the gates inside them, and
+counts a driver's diffusion whatever metal joins it to the gate. An SRAM input's own wire
+already takes up to 41% of the technology LEF's ratio, so a net that reaches such a pin
+over a higher metal than the one that joins it to its driver can break the kit's antenna
+ratio in the GDS while the check passes it.
+
+After the clock tree, the flow therefore places an ``sg13g2_antennanp`` in front of each
+signal input of an SRAM or a pad cell, just outside the SRAM's 20 um halo or at the core's
+edge in front of a pad, and one beside each gate that such a block drives, on every net that
+reaches no port (``flow/scripts/diodes.tcl``). A short wire on the low metals then joins the
+diode to the pin, whatever route the rest of the net takes. Each diode records the pin that
+it serves. The repairs at global route and in each ECO round can buffer a net and leave a
+diode on the driver's side, or give a block's output a new gate, so after each of them the
+flow moves every diode back onto its pin's net and adds the diodes that are missing, before
+the cells are legalized. The route and each ECO round check that every such pin has its
+diode on its net, and stop otherwise. ``repair_antennas`` still repairs the rest of the
+design after the global and the detailed route.
+
+The GDS is held to a strict copy of the kit's antenna deck, in which a diode or a driver
+counts on a layer only where the metal up to that layer joins it to the gate, with the
+SRAMs' and pad cells' own layouts in place (``make antenna-strict``).
+
 Power grid
 ----------
 

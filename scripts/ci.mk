@@ -1,12 +1,12 @@
 # continuous integration: model tests, the test of the ECO's SPEF filter, the bench under
-# sign-off, the MBIST status crossing, the flow through placement, the early sign-off on the
-# placed database and the floorplan check
+# sign-off, the MBIST status crossing, the strict antenna check's probe, the flow through
+# placement, the early sign-off on the placed database and the floorplan check
 
 CI_OUT := build/ci
 
 .PHONY: ci test-model function-check status-crossing early-check
 
-ci: test-model function-check status-crossing flow early-check
+ci: test-model function-check status-crossing antenna-probe flow early-check
 
 test-model:
 	python3 tests/model/test_correlator_model.py

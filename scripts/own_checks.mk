@@ -2,9 +2,9 @@
 
 OWN_DB ?= $(BUILD)/final.odb
 
-.PHONY: own-checks scan-shift gl-mbist four-state current-density sram-seam
+.PHONY: own-checks scan-shift gl-mbist four-state current-density sram-seam antenna-strict antenna-probe
 
-own-checks: scan-shift gl-mbist four-state current-density sram-seam
+own-checks: scan-shift gl-mbist four-state current-density sram-seam antenna-strict
 
 scan-shift:
 	scripts/scan_shift/run.sh $(OWN_DB)
@@ -24,3 +24,11 @@ current-density:
 # the kit's DRC on two SRAMs back to back at the floorplan's seam
 sram-seam:
 	scripts/sram_seam/run.sh
+
+# the kit's antenna deck, made strict, on the final GDS with the SRAMs' and pad cells' own
+# metal and gates; the probe shows it failing on a gate without a diode
+antenna-strict:
+	scripts/antenna_strict/run.sh $(BUILD)/final.gds santolina_corr $(OWN_DB)
+
+antenna-probe:
+	ANTENNA_OUT=$(CI_OUT)/antenna_probe scripts/antenna_strict/run.sh --probe

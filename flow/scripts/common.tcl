@@ -144,6 +144,172 @@ proc remove_rebuffer_chains {} {
   return [llength $names]
 }
 
+# Pin diodes (diodes.tcl): a diode in front of each signal input of an SRAM or a pad cell
+# and one beside each gate that such a block drives, on nets that reach no port. Each
+# carries the instance and pin that it was placed for. A repair that buffers a net can leave
+# a diode on the driver's side, or give a block's output a new gate, so each stage that
+# buffers calls rehome_pin_diodes, which puts every diode back on its pin's net and adds the
+# diodes that are missing, before the stage legalizes.
+proc is_hard_block {master} {
+  return [expr {[$master isBlock] || [string match PAD* [$master getType]]}]
+}
+
+proc pin_diode_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_hard_block [$inst getMaster]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend pins [list $iterm input]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![is_hard_block $master] && [$master getName] ne $::env(DIODE_CELL)} {
+            lappend pins [list $load gate]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_name {iterm} {
+  return [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+}
+
+# in front of a block's pin, outside its halo and inside the core rows; beside a gate's pin
+proc pin_diode_place {iterm kind} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$kind eq "gate"} {
+    return [list $x $y]
+  }
+  set reach [expr {round(($::env(MACRO_HALO_UM) + 2.0) * $units)}]
+  set box [[$iterm getInst] getBBox]
+  set sides [list \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $reach}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $reach}]] \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $reach}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $reach}] $y]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  set core [$block getCoreArea]
+  set inset [expr {round(2.0 * $units)}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  return [list $x $y]
+}
+
+proc pin_diode_target {diode} {
+  set property [odb::dbStringProperty_find $diode diode_pin]
+  if {$property eq "NULL"} {
+    return NULL
+  }
+  lassign [$property getValue] inst_name pin_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm $pin_name]
+}
+
+# returns the diodes moved and added, and the diodes left without their pin
+proc rehome_pin_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+  set moved 0
+  set added 0
+  set orphans 0
+  set served [dict create]
+  set index 0
+  foreach diode [$block getInsts] {
+    if {[odb::dbStringProperty_find $diode diode_pin] eq "NULL"} {
+      continue
+    }
+    regexp {pin_diode_([0-9]+)$} [$diode getName] -> number
+    set index [expr {max($index, $number + 1)}]
+    set target [pin_diode_target $diode]
+    if {$target eq "NULL" || [$target getNet] eq "NULL"} {
+      incr orphans
+      continue
+    }
+    dict set served [pin_name $target] 1
+    set pin [$diode findITerm A]
+    if {[$pin getNet] ne [$target getNet]} {
+      $pin disconnect
+      $pin connect [$target getNet]
+      incr moved
+    }
+  }
+  foreach entry [pin_diode_pins] {
+    lassign $entry iterm kind
+    if {[dict exists $served [pin_name $iterm]]} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $master pin_diode_$index]
+    incr index
+    odb::dbStringProperty_create $diode diode_pin [pin_name $iterm]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation {*}[pin_diode_place $iterm $kind]
+    $diode setPlacementStatus PLACED
+    dict set served [pin_name $iterm] 1
+    incr added
+  }
+  return [list $moved $added $orphans]
+}
+
+# every pin that needs a diode has one on its net; the farthest from its pin, in um
+proc check_pin_diodes {} {
+  set block [ord::get_db_block]
+  set served [dict create]
+  set farthest 0.0
+  set worst ""
+  set count 0
+  foreach diode [$block getInsts] {
+    set target [pin_diode_target $diode]
+    if {$target eq "NULL"} {
+      continue
+    }
+    if {[[$diode findITerm A] getNet] ne [$target getNet]} {
+      error "pin diode [$diode getName] is not on the net of [join [pin_name $target] /]"
+    }
+    dict set served [pin_name $target] 1
+    set pin [$target getBBox]
+    set box [$diode getBBox]
+    set distance [expr {(abs(([$pin xMin] + [$pin xMax]) - ([$box xMin] + [$box xMax])) +
+                         abs(([$pin yMin] + [$pin yMax]) - ([$box yMin] + [$box yMax]))) / 2.0 / [$block getDbUnitsPerMicron]}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set worst [join [pin_name $target] /]
+    }
+    incr count
+  }
+  set inputs 0
+  set gates 0
+  foreach entry [pin_diode_pins] {
+    lassign $entry iterm kind
+    if {![dict exists $served [pin_name $iterm]]} {
+      error "no pin diode at [join [pin_name $iterm] /]"
+    }
+    if {$kind eq "input"} {
+      incr inputs
+    } else {
+      incr gates
+    }
+  }
+  return [format "%d block inputs and %d gates that blocks drive, each with its diode (%d pin diodes); the farthest %.1f um from its pin (%s)" \
+    $inputs $gates $count $farthest $worst]
+}
+
 # detailed route, then antenna repair on the routed wires with the fill taken out,
 # so the diodes find room beside the gates
 proc route_detailed {name} {

@@ -251,6 +251,8 @@ status "$eco: [llength $delayed] shift-hold endpoints delayed through $delay_ind
 # is repaired without the margin.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -setup_margin $::env(ECO_EASE_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+lassign [rehome_pin_diodes] moved added orphans
+status "$eco: pin diodes after the repairs: $moved put back on their pins' nets, $added added, $orphans without their pin"
 
 # Only new, resized and moved cells are legalized: every other cell is locked around the
 # placer, so that its nets keep their wires. If the placer cannot legalize them so, it runs
@@ -319,6 +321,7 @@ status "$eco: $markers router markers"
 # the antenna loop stops after three passes; the check after the last one is counted here
 # (route 8's first round left two nets over the ratio with no line to say so)
 status "$eco: [check_antennas] antenna violations after routing"
+status "$eco: pin diodes: [check_pin_diodes]"
 
 # The database is written before the extraction, which drops the router's patches: ECO 7b,
 # written after it, read 18,575 Min_Area markers on Metal2 to Metal4 at sign-off.

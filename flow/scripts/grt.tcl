@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
-load_corners $build/cts.odb
+load_corners $build/diodes.odb
 set ::clock_tree_built 1
 read_mode_sdc func
 free_scan_enable
@@ -50,6 +50,8 @@ if {$::env(GRT_REPAIR_SETUP)} {
   repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS) -skip_buffering -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+lassign [rehome_pin_diodes] moved added orphans
+status "pin diodes after the repairs: $moved put back on their pins' nets, $added added, $orphans without their pin"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -58,6 +60,7 @@ status "global route repaired: [report_stage grt_func]"
 # antennas
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN_PCT)
 check_antennas -report_file $build/reports/grt_antennas.rpt
+status "pin diodes: [check_pin_diodes]"
 
 # fill before detailed routing, so the router sees the finished rows
 filler_placement $::env(FILL_CELLS)

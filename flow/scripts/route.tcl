@@ -4,6 +4,7 @@ load_stage $build/grt.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set markers [route_detailed route]
 check_supplies
+status "pin diodes: [check_pin_diodes]"
 
 # the dose monitor's keep-out, which the GDS fill leaves free of metal
 set keepout_layer [[ord::get_db_tech] findLayer Metal1]
