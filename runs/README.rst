@@ -331,3 +331,12 @@ corner in ``func`` unless the row says otherwise.
      - 0 congested regions at global route
      - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed; ``--release``: SIGNOFF PASS santolina_corr: 30 passed
      - 1,826,526 um2 of cells (sign-off)
+   * - route 14 (route14.rst), antenna diodes at the SRAM and pad-cell pins
+     - 891efaa's flow, ``make diodes`` then ``make gds views routed-image THREADS=12`` from an empty build folder; sign-off and own checks on its final database
+     - 3,157 pin diodes; three ECO rounds (953, 68 and 89 changed nets routed), GDS and views in 2 h 56 min from the floorplan; full sign-off (``--record``, lock compared) in 1 h 37 min; own checks pass, ``make antenna-strict`` with no marker; ``--release`` not run
+     - +0.009576 (sign-off, slow); every endpoint passes
+     - 0
+     - +0.028347 (shift, fast); every mode passes
+     - 0 congested regions at global route
+     - 0 router markers; routing, LVS pass; DRC passes, no marker; SIGNOFF PASS, 29 passed
+     - 1,845,414 um2 of cells (sign-off); clock pins pass; no pin over a slew, capacitance or fanout limit
