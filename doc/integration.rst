@@ -219,24 +219,40 @@ grid's TopMetal1 and TopMetal2 stripes cross it, with no vias down.
 Known limits
 ------------
 
-Route 12 (runs/route12.rst) lays out the RTL of 84732fb, whose logic main keeps, from a
-clean checkout with ``make gds views routed-image THREADS=12``, and ``signoff run`` with
-``--record`` on its final database ends ``SIGNOFF PASS santolina_corr: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record``; the own checks pass on the same
-database. Setup passes at the slow corner by +0.103364 ns at worst, from engine 1's
-``u_loop.stage4[49]`` to ``u_dump.lost_flag[2]``, so the chip meets 137.5 MHz at the slow
-corner with 103 ps to spare. Hold passes in every mode at every corner (+0.03795 ns at
-worst, in shift at the fast corner, ``u_fifo.read_gray[2]`` to its synchronizer), and
-``drc`` passes with no marker at the 2 um SRAM seams. The sign-off's ``--release`` run
-on the same database ends ``SIGNOFF PASS santolina_corr: 30 passed; not applicable:
-frozen, rebuilt, levels, faults``. Route 13 (runs/route13.rst), the release run of release
-1.2 (ee2ba2d, a clean ``make signoff THREADS=12``), rebuilds the same layout and passes the
+Route 14 (runs/route14.rst) is the layout that main builds: main's RTL (unchanged since
+84732fb) with the flow of 891efaa, which puts an antenna diode in front of every SRAM and
+pad-cell input and beside every gate that such a block drives (Santolina-CORR design plan,
+Pin diodes). ``signoff run`` with ``--record`` on its final database ends ``SIGNOFF PASS
+santolina_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and
+the own checks pass on the same database. Setup passes at the slow corner by +0.009576 ns at
+worst, from engine 1's ``u_loop.s3_result[36]`` to ``stage4[51]``, so the chip meets
+137.5 MHz at the slow corner with under 10 ps to spare. Hold passes in every mode at every
+corner (+0.028347 ns at worst, in shift at the fast corner, ``u_fifo.read_gray[2]`` to its
+synchronizer), ``drc`` passes with no marker at the 2 um SRAM seams, and the strict copy of
+the kit's antenna deck (``make antenna-strict``) finds no marker in its GDS. The sign-off's
+``--release`` run was not made on route 14, and route 14 was not built by one ``make
+signoff`` from a clean checkout (runs/route14.rst, What was not run).
+
+Route 12 (runs/route12.rst) laid out the same RTL with the flow before the pin diodes, from a
+clean checkout of 84732fb with ``make gds views routed-image THREADS=12``; its sign-off with
+``--record`` ended ``SIGNOFF PASS santolina_corr: 29 passed``, with setup +0.103364 ns at the
+slow corner (engine 1's ``u_loop.stage4[49]`` to ``u_dump.lost_flag[2]``) and hold
++0.03795 ns (shift, fast corner, ``u_fifo.read_gray[2]`` to its synchronizer), and its
+``--release`` run ended ``SIGNOFF PASS santolina_corr: 30 passed; not applicable: frozen,
+rebuilt, levels, faults``. Route 13 (runs/route13.rst), the release run of release 1.2
+(ee2ba2d, a clean ``make signoff THREADS=12``), rebuilds route 12's layout and passes the
 sign-off, the own checks and the ``--release`` run with the same figures.
 
 Route 11 (runs/route11.rst), the release run of release 1.1 (edaff3b, a clean ``make
 signoff THREADS=12``), signs off with setup +0.075991 ns and hold +0.050763 ns, and the
 sign-off's ``--release`` run on the same database ends ``SIGNOFF PASS santolina_corr: 30
 passed; not applicable: frozen, rebuilt, levels, faults``.
+
+Releases 1.1 and 1.2 (routes 11 and 13) were laid out without the pin diodes, their GDS was
+not held to the strict antenna check, and a GDS of their flow (commit 5f9b0a8, whose RTL and
+flow are release 1.2's) breaks the kit's antenna ratio at two SRAM address inputs of engine
+0, 249 and 239 on Metal4 against 200, by the strict copy of the kit's deck; that figure was
+not reproduced with ``make antenna-strict``.
 
 Route 10 (runs/route10.rst), the first run of the 2 um seam (58a6f92), failed ``slack`` by
 0.048864 ns at one endpoint in the same logic, through a hold delay cell on a register's
