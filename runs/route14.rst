@@ -118,13 +118,33 @@ deck's log shows every rule from Ant.a to Ant.i executed. ``make antenna-probe``
 probe layouts passes: the gate on a 300 um Metal4 strip gives Ant.b markers at a ratio of
 302.3, and the same gate with a diode on its Metal1 gives none.
 
+Without the pin diodes
+----------------------
+
+A scratch copy of the final database and GDS with the 3,157 pin diodes taken out (the
+``pin_diode_*`` instances deleted from the database, and their instances in the GDS, matched
+by place and orientation; the 573 other antenna cells and all wires kept) shows what the
+diodes carry on this routing. The two scripts that made the copy are not in the repository.
+
+- ``scripts/antenna_strict/run.sh`` on the copy, with its ODB for naming (eight threads,
+  37 min 18 s), ends ``ANTENNA FAIL: markers: 290, 22 standing (Ant.b up to 220), 268
+  misses``, all Ant.b; 270 markers lie on SRAM instances (engine 0's state, code and pilot
+  SRAMs, engine 1's state and code SRAMs, engine 2's state and code SRAMs) and 20 on two
+  gates beside them; the worst is 485.5 on TopMetal2 at engine 1's state SRAM, nearest
+  its ``A_ADDR[1]``. A first run at six threads gave the same markers, but its naming step
+  failed (the ODB was given to ``openroad`` after its script, which it does not take); ``name.tcl`` now
+  reads it from the environment, and the second run named all 290 markers.
+- ``signoff run signoff/santolina_corr.toml --only antenna`` on the copy (its own ``--out``)
+  fails: 33 nets break a rule, among them inputs of gates that pad cells drive and SRAM
+  inputs.
+
 What was not run
 ----------------
 
 - The strict deck was not run on route 12's or route 13's GDS here, so the two faults that
   this route mends were not reproduced with the project's script.
-- No GDS of this route without the pin diodes was made, so how many nets the diodes take
-  over the limit away from is not known.
+- No layout was routed without the pin diodes: the copy above keeps route 14's wires, so it
+  does not show what a flow without the diodes would leave.
 - ``make signoff`` was not run as one command from a clean clone: the flow ran in the
   working tree (its flow files 891efaa's), and the sign-off and the own checks were started
   by hand on its database. ``--release`` was not run.

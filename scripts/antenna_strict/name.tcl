@@ -1,7 +1,8 @@
 # names each marker of the strict antenna check by the instance under it, and the nets of
 # that instance's signal pins nearest to it
-# MARKERS=markers.txt openroad -exit name.tcl FINAL.odb
-read_db [lindex $argv 0]
+# MARKERS=markers.txt MARKER_ODB=FINAL.odb openroad -no_init -exit name.tcl
+# (openroad takes no argument after its script, so both come in the environment)
+read_db $::env(MARKER_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set handle [open $::env(MARKERS)]

@@ -121,8 +121,11 @@ run_deck "$gds" "$top" "$out"
 read_report "$out/antenna.lyrdb" > "$out/markers.txt"
 verdict=$?
 if [ -n "$odb" ] && grep -q "^marker " "$out/markers.txt"; then
-  MARKERS="$out/markers.txt" openroad -no_init -no_splash -exit "$here/name.tcl" "$odb" > "$out/named.txt" 2>&1 \
-    || fail "the markers were not named, see $out/named.txt"
+  if ! MARKERS="$out/markers.txt" MARKER_ODB="$odb" openroad -no_init -no_splash -exit "$here/name.tcl" \
+      > "$out/named.txt" 2>&1 || ! grep -q "^named" "$out/named.txt"; then
+    cat "$out/markers.txt"
+    fail "the markers were not named, see $out/named.txt"
+  fi
   grep "^named" "$out/named.txt"
 fi
 cat "$out/markers.txt"
