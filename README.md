@@ -122,9 +122,8 @@ marker on its GDS. Release 1.2 (route 13) repeats it in one `make signoff` from 
 clean checkout, and its `--release` run passes too. The DRC item of route 3
 to route 9 (NW.b1 at the SRAM seams) is closed by the 2 um seam: route 10, route 11 and route 12 pass
 `drc` with no marker, and route 14 too. signoff/pending holds one row, the project's own
-'tool:' row for the antenna check (below). `.ci/run` passes on a clean clone of 891efaa with
-an empty HOME (`real 24m51.195s`, beside the last stages of route 14's flow and the start
-of its sign-off).
+'tool:' row for the antenna check (below). `.ci/run` passes on a clean clone of c698cc7 with
+an empty HOME (`real 25m55.535s`, nothing heavy beside it).
 
 Open, each with its reason:
 
@@ -170,7 +169,9 @@ with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 The project's own checks cover what the sign-off command does not measure. Each has been
 seen to fail on a bad input (a raised segment current, a stuck SRAM cell, a broken chain,
 an unknown control output, a 0.6 um and a 1 um seam, and a gate on a 300 um Metal4 strip
-without a diode, which `make antenna-probe` repeats in CI). `make sram-seam` measures where
+without a diode, which `make antenna-probe` repeats in CI; `make antenna-strict`'s script
+also fails on route 14's database and GDS with the pin diodes taken out, runs/route14.rst,
+Without the pin diodes). `make sram-seam` measures where
 the SRAM's wells end against its outline, holds the floorplan's seam to the 2 um that NW.b1
 then asks (doc/plan.rst, Floorplan), and runs the kit's DRC on two full SRAM layouts, wells
 and taps included, at that seam.
